@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n,      // asynchronous, active low
   input  logic test_mode,
-  output logic reset         // active high, released synchronously
+  output logic reset,        // active high, released synchronously
+  output logic synchronized  // active high, the synchronizer's own output in every mode
 );
 
   logic stage1;
@@ -22,5 +23,8 @@ module reset_sync (
 
   // In test the pin drives the reset directly, so that the tester controls it.
   assign reset = test_mode ? ~reset_n : stage2;
+
+  // Output gates use this one, so that no path runs from the pin through the bypass to a port.
+  assign synchronized = stage2;
 
 endmodule

@@ -293,8 +293,6 @@ module ring_node (
     end
   end
 
-  // The reset arrives asynchronously from its synchronizer, so the valid drops as soon as the
-  // pin falls and not at the next edge.
-  assign ring_out_valid = out_valid & ~reset;
+  assign ring_out_valid = out_valid;
 
 endmodule

@@ -50,6 +50,9 @@ module ripple_lm #(
   logic                   rx_reset;
   logic                   sys_reset;
   logic                   ring_reset;
+  logic                   sys_reset_gate;         // no test bypass
+  logic                   ring_reset_gate;        // no test bypass
+  logic                   node_out_valid;
   logic                   rx_in_reset;
   logic                   sys_in_reset;
   logic [1:0]             test_capture_select;
@@ -164,24 +167,27 @@ module ripple_lm #(
 
   // RESET SYNCHRONIZERS
   reset_sync u_rst_rx (
-    .clk       (rx_clk),
-    .reset_n   (rst_rx_n),
-    .test_mode (test_mode),
-    .reset     (rx_reset)
+    .clk          (rx_clk),
+    .reset_n      (rst_rx_n),
+    .test_mode    (test_mode),
+    .reset        (rx_reset),
+    .synchronized ()
   );
 
   reset_sync u_rst_sys (
-    .clk       (sys_clk),
-    .reset_n   (rst_sys_n),
-    .test_mode (test_mode),
-    .reset     (sys_reset)
+    .clk          (sys_clk),
+    .reset_n      (rst_sys_n),
+    .test_mode    (test_mode),
+    .reset        (sys_reset),
+    .synchronized (sys_reset_gate)
   );
 
   reset_sync u_rst_ring (
-    .clk       (ring_clk),
-    .reset_n   (rst_ring_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk          (ring_clk),
+    .reset_n      (rst_ring_n),
+    .test_mode    (test_mode),
+    .reset        (ring_reset),
+    .synchronized (ring_reset_gate)
   );
 
   // LANE PIPELINES
@@ -356,17 +362,20 @@ module ripple_lm #(
   );
 
   // The sys reset is asserted asynchronously, so the stream's valid drops with the pin and not
-  // at the next clk_sys edge.
-  assign axis_tvalid = readout_tvalid & ~sys_reset;
+  // at the next clk_sys edge. The gate takes the synchronizer's output, which also serves in test.
+  assign axis_tvalid = readout_tvalid & ~sys_reset_gate;
 
   // REGISTER RING
+  // The ring's valid drops with rst_ring_n in the same way.
+  assign ring_out_valid = node_out_valid & ~ring_reset_gate;
+
   ring_node u_ring (
     .clk                 (ring_clk),
     .reset               (ring_reset),
     .ring_in_data        (ring_in_data),
     .ring_in_valid       (ring_in_valid),
     .ring_out_data       (ring_out_data),
-    .ring_out_valid      (ring_out_valid),
+    .ring_out_valid      (node_out_valid),
     .rx_in_reset         (rx_in_reset),
     .sys_in_reset        (sys_in_reset),
     .rx_request          (rx_request),
