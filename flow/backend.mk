@@ -12,11 +12,13 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DB)
 
-$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/cts.tcl))
+$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/clock_tools.tcl flow/cts.tcl flow/cts_shift.tcl))
 $(CTS_DB).inputs: $(PLACE_DB)
 $(CTS_DB): $(CTS_DB).inputs
 	$(call stage,flow/cts.tcl,cts)
 	@cat $(@D)/clocks.rpt
+	$(call stage,flow/cts_shift.tcl,cts_shift)
+	@grep "^Before:\|^After:" $(@D)/cts_shift.log
 
 $(eval $(call inputs,$(ROUTE_DB),$(CTS_DB) $(SDC) flow/setup.tcl flow/route.tcl))
 $(ROUTE_DB).inputs: $(CTS_DB)
@@ -30,3 +32,16 @@ $(FINAL_DB).inputs: $(ROUTE_DB)
 $(FINAL_DB): $(FINAL_DB).inputs
 	$(call stage,flow/final.tcl,final)
 	@grep "^worst slack\|^tns" $(@D)/final.log || true
+
+# SCAN SHIFT ON THE FINAL NETLIST
+FINAL_SCAN_NETLIST := $(BUILD)/scan_shift/$(DESIGN)_final.v
+
+.PHONY: scan-shift-final
+
+$(FINAL_SCAN_NETLIST): $(FINAL_DB) tests/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=final $(OPENROAD) -no_init -exit tests/scan_shift/write_netlist.tcl > $(@D)/write_netlist_final.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist_final.log; false; }
+
+scan-shift-final: $(FINAL_SCAN_NETLIST)
+	NETLIST=$(FINAL_SCAN_NETLIST) tests/scan_shift/run.sh

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 set_thread_count $::threads
 suppress_message STA 1212
 
@@ -81,45 +82,6 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # PORT NETS
-proc tree_buffers {net buffers} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $buffers} continue
-      set output [[$inst getFirstOutput] getNet]
-      if {$output eq "NULL"} continue
-      lappend found $inst
-      lappend pending $output
-    }
-  }
-  return $found
-}
-
-# Buffer made in the database
-# insert_buffer crashes in the name uniquifier on these nets.
-proc insert_clock_buffer {name master net loads x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  foreach load $loads {
-    $load connect $output
-  }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # Pin buffers removed
 # The builder also buffers each pin's own net, which feeds only the
 # controller's flops and gate beside the pin, and adds 40 ps there.
@@ -204,30 +166,6 @@ dict for {name pins} $ram_clock_pins {
   puts "RAM $name: clock from [$feed getName]"
 }
 estimate_parasitics -placement
-
-# CLOCK ARRIVALS
-# Each register's active edge, midway between early and late, as sign-off
-# takes it. The controllers' own flops sit ahead of the tree.
-proc clock_arrivals {} {
-  set controllers {}
-  dict for {clock controller} $::clock_roots {
-    lappend controllers $controller
-  }
-  set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      if {[lindex [split [get_full_name $pin] /] 0] in $controllers} continue
-      dict for {corner seconds} $corners {
-        dict lappend arrivals [list $clock $corner] [expr {$seconds * 1e12}]
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 
 # INSERTION DELAY
 # The placement estimate reads the tree 8 to 12% slower than the extracted

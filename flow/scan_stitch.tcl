@@ -1,4 +1,5 @@
 set chain_count 16
+set scan_out_buffer BUFx2_ASAP7_75t_$::primary_tag
 set controller_domains {u_occ_rx clk_rx u_occ_sys clk_sys u_ring_mux ring}
 
 # CLOCK DOMAINS
@@ -211,7 +212,18 @@ foreach chain [lsort -integer -index 0 $chains] {
   if {[llength [$net getBTerms]] > 0} {
     error "the last flop of chain $index, [$inst getName], already drives a port"
   }
-  $out_term connect $net
+
+  # Port buffer
+  # Placement buffered the ports while these were still tied, so each chain
+  # gets its own buffer beside its pin.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block scan_out_buffer_${index}_net]
+  [$buffer findITerm Y] connect $port_net
+  $out_term connect $port_net
+  set pin_box [[lindex [$out_term getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xCenter] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
 
   lappend report [format "%-5d %-8s %6d %7d  %s %s" $index $domain [llength $members] $falling \
                    [string map {\\ {}} [[lindex $members 0 0] getName]] [string map {\\ {}} [$inst getName]]]

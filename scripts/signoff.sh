@@ -46,7 +46,7 @@ step rx_capture tests/unit/run.sh
 step occ_check tests/occ_check/run.sh
 step reset_x tests/reset_x/run.sh
 step shift_proof tests/proofs/shift_d.sh
-step scan_shift make scan-shift
+step scan_shift make scan-shift-final
 step floorplan make check-floorplan
 step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl
 step cells openroad -no_init -exit scripts/check_cells.tcl

@@ -3,9 +3,9 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=$ROOT/build/ripple_lm
-NETLIST=$BUILD/scan_shift/ripple_lm.v
+NETLIST=${NETLIST:-$BUILD/scan_shift/ripple_lm.v}
 REPORT=$BUILD/place/scan_chains.rpt
-OUT=$BUILD/scan_shift/sim
+OUT=$BUILD/scan_shift/sim_$(basename "$NETLIST" .v)
 LOG=$OUT/scan_shift.log
 SEED=${SEED:-1}
 

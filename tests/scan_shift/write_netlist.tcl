@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
-set placed_db [file join $::dir(place) $::design.odb]
-set netlist [file join $::build scan_shift $::design.v]
+# The placed database serves CI, and the final one sign-off.
+set stage place
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  set stage $::env(STAGE)
+}
+set placed_db [file join $::dir($stage) $::design.odb]
+set netlist [file join $::build scan_shift [expr {$stage eq "place" ? "$::design.v" : "${::design}_$stage.v"}]]
 
 read_lef $::tech_lef
 foreach lef [concat $::cell_lefs $::macro_lefs] {
