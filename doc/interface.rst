@@ -487,7 +487,9 @@ is low and ring beats are dropped. A ring frame whose first beat is sampled at t
 rst_ring_n rises is taken.
 
 In both test modes the synchronizers are bypassed and each reset pin drives its domain's reset directly,
-so the tester holds the reset pins high during shift and capture.
+so the tester holds the reset pins high during shift and capture. The gates that hold axis_tvalid and
+ring_out_valid low take the synchronizer's output in every mode, so in test they open two clk_scan edges
+after the pin rises.
 
 Every reset must be held low for at least 20 ns while all clocks run. The far side of each crossing is the
 slowest to see a reset: a two-flop synchronizer in clk_ring needs up to three clk_ring periods (15 ns) to
