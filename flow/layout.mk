@@ -54,3 +54,25 @@ $(SCAN_NETLIST): $(PLACE_DB) tests/scan_shift/write_netlist.tcl
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift/run.sh
+
+# POWER SOURCES
+# signoff feeds each rail at the bump landing points on the final M9 straps.
+# The committed file must match what the final database gives.
+POWER_SOURCES       := signoff/power_sources.toml
+POWER_SOURCES_FRESH := $(BUILD)/power_sources/power_sources.toml
+POWER_SOURCES_DB    := $(BUILD)/final/$(DESIGN).odb
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(POWER_SOURCES_DB)
+	ODB=$(POWER_SOURCES_DB) OUT=$(POWER_SOURCES) $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+check-power-sources:
+	@test -f $(POWER_SOURCES_DB) || { echo "$(POWER_SOURCES_DB) is missing" >&2; false; }
+	@mkdir -p $(dir $(POWER_SOURCES_FRESH))
+	@ODB=$(POWER_SOURCES_DB) OUT=$(POWER_SOURCES_FRESH) $(OPENROAD) -no_init -exit scripts/power_sources.tcl \
+	  > $(dir $(POWER_SOURCES_FRESH))power_sources.log 2>&1 \
+	  || { tail -20 $(dir $(POWER_SOURCES_FRESH))power_sources.log; false; }
+	@diff -u $(POWER_SOURCES) $(POWER_SOURCES_FRESH) \
+	  || { echo "$(POWER_SOURCES) differs from $(POWER_SOURCES_DB): run make power-sources" >&2; false; }
+	@echo "$(POWER_SOURCES) matches $(POWER_SOURCES_DB)"

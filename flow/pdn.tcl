@@ -20,11 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The M5 offset puts a strap pair in the middle of the 5 um strip between the
+# west edge and the deskew RAMs' halo, whose flops and clock buffers are
+# otherwise fed over 4 um of M1/M2 rail.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 and M9 follow the bump array of the integration notes (each rail on a
+# 50 um lattice, VSS on the block origin, VDD offset by 25 um). Nine straps
+# of each net every 50 um centre one strap of the bump's own net under every
+# pad and two more beside it. The pitch is 50/9 rounded, which drifts 13 nm
+# over the block.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.178 -pitch 5.556 -offset 5.016
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.178 -pitch 5.556 -offset 5.016
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,12 +46,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # RAM GRIDS
 # The RAMs' supply pins are M4 bars across the whole macro. M5 straps cross
-# them and join the core mesh on M6.
-define_pdn_grid -name rams -macro -cells $::macros -voltage_domains CORE \
+# them and join the core mesh on M6. Each deskew RAM draws about 14 mA from
+# 8 um of width, which the core's one M7 strap per net over it cannot carry,
+# so its grid has its own M5 at 1.08 um and two M7 pairs up to M8.
+define_pdn_grid -name deskew_rams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_stripe -grid deskew_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_stripe -grid deskew_rams -layer M7 -width 0.544 -spacing 0.544 -pitch 4.2 -offset 1.0
+add_pdn_connect -grid deskew_rams -layers {M4 M5}
+add_pdn_connect -grid deskew_rams -layers {M5 M6}
+add_pdn_connect -grid deskew_rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid deskew_rams -layers {M7 M8}
+
+define_pdn_grid -name log_rams -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid log_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid log_rams -layers {M4 M5}
+add_pdn_connect -grid log_rams -layers {M5 M6}
 
 pdngen
 

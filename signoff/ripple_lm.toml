@@ -97,3 +97,22 @@ scheme = "other"
 modes = ["capture"]
 from = ["rst_ring_n", "rst_rx_n", "rst_sys_n"]
 reason = "in test modes the reset pins drive the resets through the synchronizers' bypass, and the tester holds them high"
+
+# OWN CHECKS ON BAD INPUTS
+[[fault]]
+name = "occ_plain_and_gate"
+patch = "tests/faults/occ_plain_and_gate.patch"
+command = "tests/occ_check/run.sh"
+says = "OCC CHECK FAIL"
+
+[[fault]]
+name = "ring_node_state_no_reset"
+patch = "tests/faults/ring_node_state_no_reset.patch"
+command = "tests/reset_x/run.sh"
+says = "RESET X CHECK FAIL"
+
+[[fault]]
+name = "rx_capture_half_swap"
+patch = "tests/faults/rx_capture_half_swap.patch"
+command = "tests/unit/run.sh"
+says = "is no {B(k-1), A(k)} pair"
