@@ -69,6 +69,7 @@ endif
 # Clock tree, routing and the final views come from the back-end fragment.
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
+include flow/views.mk
 endif
 
 PLACED ?= $(BUILD)/place/$(DESIGN).odb

@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with ideal inputs, because
+# write_timing_model adds the clock port's driver to every arc.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports *]
 
 # DERATES

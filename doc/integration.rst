@@ -20,14 +20,37 @@ Supplies
      - pins
    * - VDD
      - 0.63 V at SS
-     - M8 and M9 straps where the chip grid lands
+     - M8 and M9 straps under the bump pads
    * - VSS
      - 0 V
-     - M8 and M9 straps where the chip grid lands
+     - M8 and M9 straps under the bump pads
 
-The block's own static drop is held to 3% of 0.63 V (18.9 mV) per rail from these pins. The chip grid's
-drop up to the pins adds to it. The feed points and their pitch will be stated here with the block's power
-grid. The block draws about 120 mA at SS (estimate, with the RAMs at 3 mW and 5 mW each).
+The block is fed from the flip-chip bump array directly above it. VDD and VSS bumps stand in a
+checkerboard, with each rail's bumps on a 50 um square lattice and the two lattices offset by 25 um in x
+and y, so that neighbouring bumps of opposite rails are 35.4 um apart. Each bump has a 16 um square pad,
+which lands through V9 on every M9 strap of its own net that lies wholly under it.
+
+The block must be placed unmirrored with its origin on a VSS bump centre. The M8 and M9 straps are drawn
+on the same lattice, nine of each net every 50 um, so that every pad covers three straps of its own net.
+A copy placed off the lattice or mirrored loses that alignment and must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres in block coordinates (um)
+     - bumps over the block
+   * - VDD
+     - (25 + 50i, 25 + 50j)
+     - 8
+   * - VSS
+     - (50i, 50j)
+     - 15, of which 8 have part of the pad outside the outline
+
+The M9 landing points under these pads are the feed points of the block's static drop analysis, and the
+block's own drop from them is held to 3% of 0.63 V (18.9 mV) per rail at SS. The chip grid's drop up to
+the pads adds to it. The block draws about 128 mW at SS, or 203 mA, counting 3 mW for each deskew RAM and
+5 mW for each log RAM on top of the workload's power.
 
 Pins
 ----
@@ -161,3 +184,52 @@ decremented, takes a request that arrives with hop count 0, and forwards every r
 copy first after the controller therefore answers to hop count 0 and the second to hop count 1. Each node
 delays every beat by two clk_ring cycles, and the controller must wait for each response before sending the
 next frame.
+
+Views
+-----
+
+The chip takes the block from the views below. ``make views`` writes them from the final database and its
+SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views`` checks
+them against the RTL ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+     - leaves out
+   * - ripple_lm.lef
+     - abstract of the routed block: outline, signal pins on M4 and M6 (west and east) and M5 (south), VDD
+       and VSS on the M8 and M9 straps, obstructions that follow the block's own shapes on every layer
+     - antenna values, wiring inside the block
+   * - ripple_lm_SS.lib, ripple_lm_TT.lib, ripple_lm_FF.lib
+     - func mode timing model of one corner each, with the routed parasitics, the derates of the sign-off
+       constraints and the corner's operating conditions
+     - shift and capture modes, power, noise
+   * - ripple_lm_func.sdc, ripple_lm_shift.sdc, ripple_lm_capture.sdc
+     - each mode's constraints as the block was signed off, with the clock tree built
+     - the sign-off's other corners, which may pick other reference pins
+   * - ripple_lm.v, ripple_lm_pg.v
+     - gate-level netlist, without and with supply pins. The first leaves out tap, filler and decap cells.
+     -
+   * - ripple_lm.spef
+     - parasitics of the final stage, extracted once with the platform's one rule set
+     - a separate extraction for each corner
+
+The LEF outline is a rectangle of 168.804 x 162.54 um. The notch, at x 109.728 to 168.804 and y 97.47 to
+162.54 um, is obstructed on every layer, so the chip's tools see it as blocked. The PLL that stands
+there must be allowed to overlap the block's outline.
+
+The timing models are written without the driving cell on the inputs, because write_timing_model adds the
+clock port's driver to every arc. With it, the clock-to-output of ring_out_data at SS came out 23 ps longer
+and the hold requirement of axis_tready 9 ps smaller, which hides hold misses at the top. At the chip the
+real drivers of the block's inputs take its place. Output arcs are tables over the load. Each model has only its own corner loaded, because with
+several corners in one session the fast model takes the slow corner's clock-to-output.
+
+The RAMs have a typical view only, which is read at every corner under the derates of the constraints (0.90
+early and 1.10 late). The resets and test_capture carry only the setup arcs of their bounds, and their
+release is governed by the sections Resets and Test above. clk_scan, test_mode and scan_en carry no arcs,
+since func mode holds them.
+
+The port budgets in the SDC files refer to the register nearest each clock's mean arrival, which was picked
+at SS.

@@ -50,6 +50,8 @@ step scan_shift make scan-shift-final
 step floorplan make check-floorplan
 step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl
 step cells openroad -no_init -exit scripts/check_cells.tcl
+step power_sources make check-power-sources
+step views make check-views
 
 echo
 if [ $failed -ne 0 ]; then
