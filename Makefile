@@ -1,7 +1,8 @@
 DESIGN   := ripple_lm
 BUILD    := build/$(DESIGN)
 CONFIG   := signoff/$(DESIGN).toml
-THREADS  ?= 4
+# Results repeat exactly only at one thread count, so it is pinned here.
+THREADS  ?= 8
 export THREADS
 
 YOSYS    ?= yosys

@@ -12,13 +12,21 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DB)
 
-$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/clock_tools.tcl flow/cts.tcl flow/cts_shift.tcl))
+$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/clock_tools.tcl flow/cts.tcl flow/cts_test.tcl))
 $(CTS_DB).inputs: $(PLACE_DB)
 $(CTS_DB): $(CTS_DB).inputs
 	$(call stage,flow/cts.tcl,cts)
 	@cat $(@D)/clocks.rpt
-	$(call stage,flow/cts_shift.tcl,cts_shift)
+	$(call test_stage,shift)
 	@grep "^Before:\|^After:" $(@D)/cts_shift.log
+	$(call test_stage,capture)
+
+# The test modes' sessions run on the tree in turn, each with its own SDC.
+define test_stage
+	@echo "$(OPENROAD) flow/cts_test.tcl ($(1)) > $(@D)/cts_$(1).log"
+	@TEST_MODE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts_test.tcl > $(@D)/cts_$(1).log 2>&1 \
+	  || { tail -20 $(@D)/cts_$(1).log; false; }
+endef
 
 $(eval $(call inputs,$(ROUTE_DB),$(CTS_DB) $(SDC) flow/setup.tcl flow/route.tcl))
 $(ROUTE_DB).inputs: $(CTS_DB)

@@ -58,9 +58,10 @@ proc legalize_and_reroute {} {
 # Design rules
 # The func constraints hold scan_en at 0, and repair skips a constant net,
 # so the enable is left free, as in placement, to keep its tree in the
-# slew limit once routed.
+# slew limit once routed. Slews read up to 6% over the limit once
+# extracted, so repair keeps 10% in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 legalize_and_reroute
 
 # Setup and hold

@@ -36,7 +36,7 @@ foreach clock [all_clocks] {
 }
 # The reset nets are not buffered yet, so their fanout hides the data
 # paths. Those are listed again with the resets set aside.
-set_false_path -from [get_cells u_rst_*/stage2_reg]
+set_false_path -from [get_cells u_rst_*/synchronized_reg]
 set_false_path -from [get_ports rst_*]
 foreach clock [all_clocks] {
   set name [get_name $clock]

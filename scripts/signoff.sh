@@ -27,14 +27,15 @@ step() {
   fi
 }
 
-# A sign-off run passes here only with its exit status 0 and a verdict line.
+# Only SIGNOFF PASS passes here. OPEN, with every miss pending, still fails
+# the target, since the block is then not signed off.
 signoff_step() {
   local log=$1
   shift
   signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
-  [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\)' "$log"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
 }
 
 # SIGN-OFF

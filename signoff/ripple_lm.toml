@@ -1,4 +1,4 @@
-include = "signoff/ripple_lm.limits.toml"
+include = ["signoff/ripple_lm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -47,26 +47,26 @@ reason = "Gray-coded FIFO pointers and the register bridges' request and acknowl
 scheme = "reset"
 modes = ["func"]
 from = ["rst_sys_n"]
-to = ["u_rst_sys.stage1_reg", "u_rst_sys.stage2_reg"]
+to = ["u_rst_sys.stage1_reg", "u_rst_sys.synchronized_reg"]
 reason = "sys reset pin into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_rx_n"]
-to = ["u_rst_rx.stage1_reg", "u_rst_rx.stage2_reg"]
+to = ["u_rst_rx.stage1_reg", "u_rst_rx.synchronized_reg"]
 reason = "rx reset pin into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_ring_n"]
-to = ["u_rst_ring.stage1_reg", "u_rst_ring.stage2_reg"]
+to = ["u_rst_ring.stage1_reg", "u_rst_ring.synchronized_reg"]
 reason = "ring reset pin into its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_ring.stage2_reg", "u_rst_rx.stage2_reg", "u_rst_sys.stage2_reg", "u_rx_bridge.u_far_reset_sync.data_out_reg", "u_sys_bridge.u_far_reset_sync.data_out_reg"]
+from = ["u_rst_ring.synchronized_reg", "u_rst_rx.synchronized_reg", "u_rst_sys.synchronized_reg", "u_rx_bridge.u_far_reset_sync.data_out_reg", "u_sys_bridge.u_far_reset_sync.data_out_reg"]
 reason = "each domain's synchronized reset is synchronized again into the other side of every FIFO and bridge, so that both halves are reset together"
 
 [[crossing]]

@@ -51,16 +51,18 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
 endmodule
 
 // The latch is open while CLK is low.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enabled;
+`define CLOCK_GATE(name) \
+  module name (GCLK, ENA, SE, CLK); \
+    output GCLK; \
+    input ENA, SE, CLK; \
+    reg enabled; \
+    always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE; \
+    assign GCLK = CLK & enabled; \
+  endmodule
 
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enabled = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enabled;
-endmodule
+// The clock tree upsizes the OCCs' gates.
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
