@@ -15,7 +15,7 @@ foreach corner $timing_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db [file join $::dir(route) $::design.odb]
+read_db [file join $::build eco $::design.odb]
 set ::clock_tree_built 1
 read_sdc $::sdc(func)
 
