@@ -54,16 +54,3 @@ scan_port_budgets [expr {$mode eq "func" ? "clk_rx" : "clk_scan"}]
 if {$mode ne "func"} {
   budget input clk_scan 0 5000 [get_ports {test_mode scan_en}]
 }
-
-# SCAN DATA PINS IN SHIFT
-# While scan_en is high every scan flop loads SI, and its next state does
-# not depend on D (tests/proofs/shift_d.sh proves it from the Liberty
-# function of every scan master), so shift drops the hold check at D. D
-# keeps its checks in capture and func. Before the scan swap there is no
-# scan flop, and nothing to drop.
-if {$mode eq "shift"} {
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
-  if {[llength $scan_flops]} {
-    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
-  }
-}

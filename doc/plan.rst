@@ -506,7 +506,13 @@ There are 16 chains on 16 scan_in and scan_out pins. About 13 chains are in clk_
 clk_ring, and no chain crosses a domain. Chains are balanced within a domain and stitched by location after
 global placement. Synchronizers, reset synchronizers and the OCCs' own flops stay off the chains. ASAP7's
 scan flops (SDFH, SDFL) have only QN, so a chain may invert. The scan ports stand in the RTL with scan_out
-tied low until stitching. Shift hold at FF is repaired within each tree.
+tied low until stitching, and each chain ends in a port buffer.
+
+In shift every tree runs on clk_scan, so the crossings between domains become paths of one clock. A delay
+chain on clk_scan ahead of the ring clock mux brings the ring tree to the arrival of the rx and sys trees,
+which reach clk_scan through the OCCs and their 350 ps root chains. Hold is then repaired in shift and in
+capture after the tree, and once more in shift on the extracted layout (the ECO stage). In shift rx_data
+has no phase to clk_scan and is bounded as an asynchronous input.
 
 Known risks
 -----------
@@ -517,7 +523,7 @@ Known risks
 * The permutation network gathers 384 bits. It stays in the centre column beside the lanes, and only
   records go east.
 * The relock loop is fixed at 9 cycles. We use 7 and keep 2 for wire stages.
-* Shift hold across two OCC trees at FF. No chain crosses a domain, and every crossing path carries its
-  set_false_path -hold in every mode.
+* Shift hold between trees. No chain crosses a domain, but in shift the crossings are timed on one clock,
+  so the trees must meet on clk_scan (see Scan).
 * The deskew columns are the fullest region by estimate. The first synthesis decides whether L6 moves into
   the centre column.

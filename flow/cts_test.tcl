@@ -172,15 +172,15 @@ if {$test_mode eq "shift"} {
 
 # HOLD IN TEST
 # What skew is left between the trees in shift, and the ring's inputs on
-# clk_scan in capture, are repaired here. In shift the ports other than
-# scan_in and scan_out are taken out of this session only: their paths are
-# closed in func, where a buffer on rx_data would cost setup that this mode
-# cannot see.
+# clk_scan in capture, are repaired here. In shift only the scan ports and
+# ring_in, which has most of a clk_ring period to spare in func, take part.
+# The other ports are taken out of this session only: their paths are closed
+# in func, where a buffer would cost setup that this mode cannot see.
 report_worst_slack -min
 if {$test_mode eq "shift"} {
-  set scan_ports [get_ports {scan_in* scan_out*}]
-  set_false_path -hold -from [lmap port [all_inputs] { if {$port in $scan_ports} continue; set port }]
-  set_false_path -hold -to [lmap port [all_outputs] { if {$port in $scan_ports} continue; set port }]
+  set repaired_ports [get_ports {scan_in* scan_out* ring_in_*}]
+  set_false_path -hold -from [lmap port [all_inputs] { if {$port in $repaired_ports} continue; set port }]
+  set_false_path -hold -to [lmap port [all_outputs] { if {$port in $repaired_ports} continue; set port }]
 }
 repair_timing -hold -hold_margin 10
 detailed_placement

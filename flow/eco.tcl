@@ -46,12 +46,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Ports other than the scan ports stay out of repair in shift, as at the
-# tree, since their paths are closed in func.
+# In shift only the scan ports and ring_in take part in repair, as at the
+# tree, since the other ports' paths are closed in func.
 if {$eco_mode eq "shift"} {
-  set scan_ports [get_ports {scan_in* scan_out*}]
-  set_false_path -hold -from [lmap port [all_inputs] { if {$port in $scan_ports} continue; set port }]
-  set_false_path -hold -to [lmap port [all_outputs] { if {$port in $scan_ports} continue; set port }]
+  set repaired_ports [get_ports {scan_in* scan_out* ring_in_*}]
+  set_false_path -hold -from [lmap port [all_inputs] { if {$port in $repaired_ports} continue; set port }]
+  set_false_path -hold -to [lmap port [all_outputs] { if {$port in $repaired_ports} continue; set port }]
 }
 
 # REPAIR
