@@ -5,8 +5,9 @@ if {$mode eq "shift"} {
   # In shift the PHY's data keeps no phase to clk_scan, and the capture
   # flops load SI, since their next state does not depend on D while SE is
   # high (tests/proofs/shift_d.sh proves it from the Liberty function of
-  # every scan master). The lanes are bounded as asynchronous inputs.
-  set_max_delay 5000 -from $rx_data
+  # every scan master). The lanes are bounded as asynchronous inputs, to
+  # one clk_rx period like the other asynchronous inputs.
+  set_max_delay 900 -ignore_clock_latency -from $rx_data
   set_false_path -hold -from $rx_data
 } else {
   budget input clk_rx 30 200 $rx_data
