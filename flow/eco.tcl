@@ -64,7 +64,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis [dict get {func 0 shift 1 capture 1} $eco_mode] [get_ports test_mode]
 set_case_analysis [dict get {func 0 shift 1 capture 0} $eco_mode] [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 puts "ECO $eco_mode: [expr {[llength [$block getInsts]] - $insts_before}] new cells"
 detailed_placement
 check_placement -verbose
@@ -87,6 +87,9 @@ if {$::env(ECO_ROUTE)} {
   check_placement -verbose
   global_connect
 
+  # Extraction drops the router's patches, so the database is written first.
+  write_db $eco_output
+
   # Timing after
   extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
   write_spef $spef_file
@@ -97,6 +100,6 @@ if {$::env(ECO_ROUTE)} {
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > [file join $stage_dir hold_$eco_mode.rpt]
+} else {
+  write_db $eco_output
 }
-
-write_db $eco_output

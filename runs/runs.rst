@@ -89,12 +89,32 @@ views with a 10% derate, so every slack here is an estimate.
      - 8,759 um2 cells, 50.2% of the core
      - :doc:`05_first_signoff`
    * - route-r3
-     - see its commit
+     - a9e191a
      - GDS
-     - +8.4 (flow report, extracted)
+     - +11.5 (func, sign-off), -4459 (shift, capture)
+     - not read
+     - +4.0 (func), -290 (shift)
      - 0
-     - +4.1 at FF (flow report)
      - 0
-     - 0 router violations, sign-off not run
-     - insertion clk_rx 340.7, clk_sys 361.9 ps at SS (flow report)
-     - this table only
+     - insertion clk_rx 340.3, clk_sys 361.9 ps at SS
+     - :doc:`06_route_r3_signoff`
+   * - route-r5
+     - ed0be5b
+     - GDS
+     - +18.3 (func, sign-off)
+     - 0
+     - +1.8 (func), -30.0 (shift), -9.8 (capture)
+     - 0
+     - 0
+     - 8,752 um2 cells, IR drop 2.22%
+     - :doc:`07_route_r5_signoff`
+   * - route-r6
+     - 3a41e62
+     - GDS
+     - +18.1 (func, sign-off)
+     - 0
+     - +5.7 (func), -8.4 (shift)
+     - 0
+     - 0
+     - 8,749 um2 cells, one slew at 0.3209 ns
+     - :doc:`08_test_modes_eco`
