@@ -83,3 +83,45 @@ The ECO session extracted the layout before it wrote the database, and extractio
 patches, which carry most of the minimum-area fixes. The database now goes out before the extraction that
 reports the timing after the ECO, and the ECO repairs hold with a 10 ps margin, since its 5 ps left one
 endpoint 1.4 ps short at FF in sign-off's extraction.
+
+ECO on route-r8
+---------------
+
+Run route-r8 is the ECO and final stages of commit 9ee3636 on route-r7's routed database. The ECO found the
+same -13.4 ps, put in 214 hold buffers and 3 slew buffers at the 10 ps margin, routed again with 0 router
+violations and read +8.6 ps of shift hold on its own extraction. Sign-off on it with --record (signoff-7)
+failed only on the two pending rows that no longer failed; with them removed, signoff-8 is the run that
+the README's verdict names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-r7 (signoff-6)
+     - route-r8 (signoff-7)
+   * - setup slack, func, SS / TT / FF
+     - +18.9 / +90.7 / +125.6 ps
+     - +18.0 / +90.9 / +125.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +11.4 / +10.1 / +5.4 ps
+     - +14.8 / +9.0 / +5.6 ps
+   * - setup slack, shift, SS
+     - +43.0 ps
+     - +40.9 ps
+   * - hold slack, shift, SS / TT / FF
+     - +12.0 / +4.7 / -1.4 ps
+     - +15.3 / +8.7 / +3.2 ps
+   * - router markers, DRC, LVS
+     - 21,611, 16,593, fails
+     - 0, 0, passes
+   * - static IR drop
+     - 2.22%
+     - 2.22%
+   * - cell area, utilization of the core
+     - 8,760 um2, 50.2%
+     - 8,772 um2, 50.2%
+
+Our own scripts on route-r8: the clock check passes (insertion 338.1 ps on clk_rx and 365.9 ps on clk_sys
+at SS in func, skew at most 51.9 ps on clk_sys), the cell check passes (SLVT 3.94%), the scan shift
+simulation on the final netlist passes for all 16 chains, the views check passes and the power sources
+file matches the database. The floorplan check passes on place-r7, which route-r8 shares.

@@ -118,3 +118,23 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - 8,749 um2 cells, one slew at 0.3209 ns
      - :doc:`08_test_modes_eco`
+   * - route-r7
+     - fb27263
+     - GDS after the ECO
+     - +18.9 (func, sign-off)
+     - 0
+     - +5.4 (func), -1.4 (shift)
+     - 0
+     - 16,593 (patches dropped)
+     - 8,760 um2 cells
+     - :doc:`08_test_modes_eco`
+   * - route-r8
+     - 9ee3636
+     - GDS after the ECO
+     - +18.0 (func, sign-off)
+     - 0
+     - +5.6 (func), +3.2 (shift), at FF
+     - 0
+     - 0
+     - 8,772 um2 cells, 50.2% of the core, IR drop 2.22%
+     - :doc:`08_test_modes_eco`
