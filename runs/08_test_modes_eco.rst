@@ -125,3 +125,6 @@ Our own scripts on route-r8: the clock check passes (insertion 338.1 ps on clk_r
 at SS in func, skew at most 51.9 ps on clk_sys), the cell check passes (SLVT 3.94%), the scan shift
 simulation on the final netlist passes for all 16 chains, the views check passes and the power sources
 file matches the database. The floorplan check passes on place-r7, which route-r8 shares.
+
+With the two stale rows removed from signoff/pending, the whole run on route-r8 (signoff-8) gave SIGNOFF
+PASS: 30 checks passed, record included, and frozen, antenna, rebuilt and levels had nothing to judge.

@@ -8,56 +8,78 @@ read out over AXI4-Stream. Configuration goes over a byte-wide register ring. Th
 `ripple_lm`, in ASAP7 at 1.107 GHz (clk_rx), with clk_sys at 1.0 GHz, clk_ring at 200 MHz and clk_scan at
 100 MHz, in the modes func, shift and capture.
 
-![Placement of run place-r2](runs/place_r2.png)
+![Placement of run place-r7](runs/place_r7.png)
 
-The design is **not signed off**. It has been taken to a routed GDS, and the first whole sign-off run
-passes function, equivalence, DRC, LVS and func timing at every corner. Shift and capture timing, IR drop, scan_out buffers and clock insertion are open (runs/05_first_signoff.rst).
+Sign-off passes on the routed layout of run route-r8: `signoff run signoff/ripple_lm.toml` gives
+**SIGNOFF PASS** (signoff-8), with nothing pending, and every own script passes on the same layout. The
+one step left is `make signoff` as one command from a clean checkout, which has not run yet.
+
+The RTL is frozen at commit 07673d5. Changes after it are in the constraints, the flow and the documents.
 
 ## Targets and results
 
-Figures name the run in [runs/runs.rst](runs/runs.rst) and its commit. Slack rests on typical-only RAM
-views with a 10% derate and is an estimate.
+Figures name the run in [runs/runs.rst](runs/runs.rst) and the commit of its flow. Slack rests on
+typical-only RAM views with a 10% derate and is an estimate.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| compared bits per clk_rx cycle | 384 | 384 | bench workload, 92dd3b6 | met |
-| size | about 50,000 cells | 50,021 logic cells (54,825 with buffers and ties) | synth-r2, 33ac81c | met |
-| RECORDS_PER_CYCLE | 2 to 4 | 2 | synth-r2, 33ac81c | met |
-| setup, func, SS / TT / FF | slack >= 0 | +8.6 / +86.6 / +122.2 ps | signoff-1 on route-r2, 478b2a7 | met |
-| hold, func, SS / TT / FF | slack >= 0 | +12.7 / +7.7 / +5.4 ps | signoff-1 on route-r2, 478b2a7 | met |
-| setup and hold in shift and capture | slack >= 0 | setup -4.45 ns (reset bypass to ring_out_valid), hold -245 ps in shift | signoff-1 on route-r2, 478b2a7 | open |
-| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode, early sign-off run passes | place-r2, 33ac81c | met |
-| skew per domain | 80 ps | at most 39.9 ps in every mode and corner, extracted | scripts/check_clocks.tcl on route-r2, 478b2a7 | met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 311.6 and 321.2 ps at SS, extracted (349.7 and 346.5 before routing) | scripts/check_clocks.tcl on route-r2, 478b2a7 | missed |
-| starting utilization over the L | 53% | 52.95% | place-r2, 33ac81c | met |
-| region density at placement | at most 65% | 60.2% (deskew columns) | place-r2, 33ac81c | met |
-| SLVT share | at most 28% of cells | 3.9% | scripts/check_cells.tcl on route-r2, 478b2a7 | met |
-| signal layers | M1 to M7 | routing check passes | signoff-1 on route-r2, 478b2a7 | met |
-| static IR drop | 3% per rail | 3.80% VDD, 3.57% VSS, fed over the M9 pins | signoff-1 on route-r2, 478b2a7 | missed |
-| OCC check | two pulses per trigger, no short pulse | passes (696 triggers per OCC) | tests/occ_check, 503caf2 | met in RTL simulation |
-| reset four-state check | no unknown control output | passes | tests/reset_x, 503caf2 | met in RTL simulation |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | bench, 92dd3b6 | met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), shift simulation passes | place stage and tests/scan_shift, 2c80c42 | met after placement |
-| DRC, LVS | clean | 0 violations, LVS passes | signoff-1 on route-r2, 478b2a7 | met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) after the entries of 201ee99 | signoff --only crossings on route-r2, 201ee99 | met |
-| every mode passes sign-off | SIGNOFF PASS | open: slack (shift, capture), electrical, ir | signoff-1 on route-r2, 478b2a7 | open |
+| compared bits per clk_rx cycle | 384 | 384 | bench workload, signoff-7 | met |
+| size | about 50,000 cells | 50,047 logic cells (54,900 with buffers and ties) | synthesis of route-r5 to route-r8, 07673d5 | met |
+| RECORDS_PER_CYCLE | 2 to 4 | 2 | synthesis of route-r5 to route-r8, 07673d5 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +18.0 / +90.9 / +125.5 ps | signoff-7 on route-r8, 9ee3636 | met |
+| hold, func, SS / TT / FF | slack >= 0 | +14.8 / +9.0 / +5.6 ps | signoff-7 on route-r8, 9ee3636 | met |
+| setup and hold, shift | slack >= 0 | setup +40.9 ps, hold +15.3 / +8.7 / +3.2 ps (SS / TT / FF) | signoff-7 on route-r8, 9ee3636 | met |
+| setup and hold, capture | slack >= 0 | setup +18.0 ps, hold +14.8 / +9.0 / +5.6 ps | signoff-7 on route-r8, 9ee3636 | met |
+| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | signoff-7 on route-r8, 9ee3636 | met |
+| skew per domain | 80 ps | at most 51.9 ps in every mode and corner, extracted | scripts/check_clocks.tcl on route-r8, 9ee3636 | met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 338.1 and 365.9 ps at SS, extracted | scripts/check_clocks.tcl on route-r8, 9ee3636 | met |
+| starting utilization over the L | 53% | 52.99% | place-r7, fb27263 | met |
+| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl on place-r7, fb27263 | met |
+| SLVT share | at most 28% of cells | 3.94% | scripts/check_cells.tcl on route-r8, 9ee3636 | met |
+| signal layers | M1 to M7 | routing check passes, 0 router violations | signoff-7 on route-r8, 9ee3636 | met |
+| static IR drop | 3% per rail at SS | 2.22% (14.0 mV) at the bump landing points | signoff-7 on route-r8, 9ee3636 | met |
+| OCC check | two pulses per trigger, no short pulse | passes (696 triggers per OCC) | tests/occ_check, 07673d5 | met in RTL simulation |
+| reset four-state check | no unknown control output | passes | tests/reset_x, 07673d5 | met in RTL simulation |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff-7, 07673d5 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-7, 07673d5 | met |
+| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring); shift simulation through every chain of the final netlist passes | tests/scan_shift on route-r8, 9ee3636 | met |
+| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | signoff-7 on route-r8, 9ee3636 | met |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | signoff-7 on route-r8, 9ee3636 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | make views; views check passes | scripts/check_views.py on route-r8, 9ee3636 | met |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing pending | signoff-8 on route-r8, 9ee3636 | met |
 
 ## Closed and open
 
-Closed: the interface specification and plan, the full RTL, the reference model and a 12-run self-checking
-testbench that passes with mutants, constraints for the three modes, synthesis, the L floorplan with pins
-and macros by query, the power grid, scan chains stitched by location with a passing shift simulation,
-clock trees within the skew limit, detailed routing with no violations, and a GDS that passes DRC and
-LVS, with func timing met at SS, TT and FF.
+Closed: every check of the sign-off run on route-r8 (func, shift and capture at SS, TT and FF, crossings,
+IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence, coverage, mutants and the
+planted faults of the own checks), and the own scripts: clock insertion and skew, floorplan and region
+density, SLVT share, scan shift on the final netlist, the OCC check, the four-state reset check, the power
+sources check and the views check.
 
-Open, each in `signoff/pending` with its figure: shift and capture timing (the reset bypass reaches
-ring_out_valid in one path, and crossings on clk_scan miss hold), scan_out port
-buffers, static IR drop (3.80%), clock insertion (312 to 321 ps after extraction, against 332.5 ps at the
-least), and the hand-off views (LEF, Liberty, SDC per mode, netlist, SPEF).
+The last changes that the runs called for are recorded in runs/06 to runs/08. The RTL changed once (the
+output valid gates), the shift trees are balanced by a chain ahead of the ring clock mux, hold is repaired
+in the test modes after the tree and by the ECO stage on the extracted layout, and rx_data is bounded as an
+asynchronous input in shift.
 
-The scan shift simulation models the scan flops and the clock gate itself, because Verilator updates the
+Open: `make signoff` from a clean checkout, which rebuilds every stage and runs the same checks.
+
+Weaknesses:
+
+- `make signoff` has not run as one command from a clean checkout. The stages of route-r8 were built by
+  make in one checkout as their inputs changed: synthesis to the power grid at commits whose inputs for
+  those stages are unchanged since, placement to routing at fb27263, the ECO and final stages at 9ee3636.
+- The LEF abstract can't describe the L, so the notch is obstructed on every layer, and the Liberty views
+  cover func mode only.
+- The ECO stage routes every signal net again (about 25 minutes), because routing only the changed nets
+  failed on this database (runs/08).
+- Shift hold at FF is +3.2 ps, and func hold at FF +5.6 ps, on typical-only RAM views.
+- Equivalence rests on random cycles for 12 merge register bits, and two mutants survive (the timestamp's
+  bit-36 carry and one seed restart window).
+
+The scan shift simulation models the scan flops and the clock gates itself, because Verilator updates the
 kit's models at the clock edge in an order that broke shifting behind a clock gate. The block is flat, so a
-flat timing run across a hierarchy does not apply.
+flat timing run across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no
+clock-tree slew script applies; sign-off's clock slew figure is 17.9 ps.
 
 ## Using it
 
@@ -70,16 +92,20 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7
 | `make ci` | the test command: bench, coverage and mutants, own checks, synthesis, placement, floorplan check, early sign-off |
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
+| `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
+| `make views` | LEF, Liberty per corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
-| `make scan-shift` | writes the stitched netlist and shifts a pattern through every chain |
-| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check |
+| `make scan-shift-final` | shifts a pattern through every chain of the final netlist |
+| `make power-sources` | writes the bump landing points of the final layout to `signoff/power_sources.toml` |
+| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check; passes only on SIGNOFF PASS |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
 
-Each stage is redone when the content of its inputs changes. The thread count is pinned by `THREADS`.
+Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`),
+since results repeat exactly only at one count.
 
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, registers, records, ring protocol, resets and test modes
 - [doc/plan.rst](doc/plan.rst): units, pipeline, floorplan, clocking and budgets
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/integration.rst](doc/integration.rst): integration notes, supplies and bump array, and the views
