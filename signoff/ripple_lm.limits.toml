@@ -92,3 +92,8 @@ macro_mw.fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_compared_bits_per_cycle"
 min = 384
+
+# OUTLINE, from RTL freeze: the L at 53% starting utilization, bounding box 168.804 x 162.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 27440
