@@ -73,6 +73,9 @@ include flow/backend.mk
 include flow/views.mk
 endif
 
+# Test targets that stand beside the flow
+include $(sort $(wildcard tests/*/*.mk))
+
 PLACED ?= $(BUILD)/place/$(DESIGN).odb
 
 # SIGN-OFF

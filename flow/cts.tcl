@@ -168,10 +168,11 @@ dict for {name pins} $ram_clock_pins {
 estimate_parasitics -placement
 
 # INSERTION DELAY
-# The placement estimate reads the tree 8 to 12% slower than the extracted
-# layout, so the chain at the root aims 10% above the 350 ps that the routed
-# tree must reach at SS.
-set insertion_target [expr {350.0 * 1.10}]
+# The placement estimate reads each tree slower than its extracted layout,
+# by a factor of its own. Route-r8 read clk_rx at 381.5 ps estimated and
+# 338.1 ps extracted, and clk_sys at 388.5 and 365.9, at SS. Each chain at
+# the root aims so that the routed tree lands on 350 ps.
+set extraction_ratio [dict create clk_rx [expr {338.1 / 381.5}] clk_sys [expr {365.9 / 388.5}]]
 set delay_buffer BUFx4_ASAP7_75t_$::primary_tag
 set delay_sizes [lmap size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f} { set size ${size}_ASAP7_75t_$::primary_tag }]
 foreach clock {clk_rx clk_sys} {
@@ -179,6 +180,7 @@ foreach clock {clk_rx clk_sys} {
   set root_gate [$block findInst $controller/u_clock_or]
   set root_net [[$root_gate getFirstOutput] getNet]
   lassign [$root_gate getLocation] x y
+  set insertion_target [expr {350.0 / [dict get $extraction_ratio $clock]}]
   set arrival [mean [dict get [clock_arrivals] [list $clock SS]]]
   set last ""
   for {set step 0} {$step < 30 && $arrival < $insertion_target} {incr step} {
@@ -213,7 +215,7 @@ foreach clock {clk_rx clk_sys} {
     }
     estimate_parasitics -placement
   }
-  puts [format "%s: %.1f ps mean arrival at SS, estimated" $clock $arrival]
+  puts [format "%s: %.1f ps mean arrival at SS, estimated, for a target of %.1f ps" $clock $arrival $insertion_target]
 }
 
 # TRUNK RULE
