@@ -22,7 +22,9 @@ all: synth
 # $(call inputs,OUTPUT,FILES) keeps OUTPUT.inputs, a hash of the files' content
 # and the tool versions, and rewrites it only when the hash changes. An output
 # that depends on it is then redone when its inputs change, not their dates.
-TOOLS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
+# The thread count joins them, since placement and routing repeat exactly
+# only at one count.
+TOOLS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) threads $(THREADS)
 
 define inputs
 $(1).inputs: FORCE
@@ -34,7 +36,9 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_INPUTS := design.json $(RTL) flow/setup.tcl flow/synth.tcl flow/cell_report.tcl
+# Synthesis reads only the file list of design.json, and $(RTL) names those
+# files, so a change to the bench's settings there doesn't resynthesize.
+SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/cell_report.tcl
 $(eval $(call inputs,$(NETLIST),$(SYNTH_INPUTS)))
 
 synth: $(NETLIST)

@@ -25,7 +25,7 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {
 # The timer holds one set of constraints, so each corner and mode gets a
 # session of its own. Without CLOCK_CORNER and CLOCK_MODE the script runs
 # itself for every pair and gathers the rows they print.
-set row_format "  %-6s %-8s %-9s %-5s %6s %8s %8s %8s %8s %-16s %s"
+set row_format "  %-6s %-8s %-9s %-5s %6s %8s %8s %8s %8s %-22s %s"
 if {![info exists ::env(CLOCK_CORNER)] || ![info exists ::env(CLOCK_MODE)]} {
   set failures 0
   set rows {}
@@ -232,10 +232,10 @@ foreach key [lsort [dict keys $groups]] {
   set skew [expr {$high - $low}]
 
   set insertion -
-  if {$corner eq "SS" && $timing_mode eq "func" && $clock in $insertion_clocks} {
+  if {$corner eq "SS" && $timing_mode in {func capture} && $clock in $insertion_clocks} {
     set ok [expr {abs($mean - $insertion_target) <= $insertion_tolerance * $insertion_target}]
-    set insertion [format "%g+-%g%% %s" $insertion_target [expr {100 * $insertion_tolerance}] \
-                     [expr {$ok ? "pass" : "FAIL"}]]
+    set insertion [format "%g+-%g%% %s %+.1f" $insertion_target [expr {100 * $insertion_tolerance}] \
+                     [expr {$ok ? "pass" : "FAIL"}] [expr {$mean - $insertion_target}]]
     incr failures [expr {!$ok}]
   }
   set skew_verdict -

@@ -42,6 +42,8 @@ step rx_capture tests/unit/run.sh
 step occ_check tests/occ_check/run.sh
 step reset_x tests/reset_x/run.sh
 step shift_proof tests/proofs/shift_d.sh
+step bench_carry make bench-carry
+step bench_records make bench-records
 
 # SYNTHESIS AND PLACEMENT
 step synth make synth

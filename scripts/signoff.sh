@@ -47,6 +47,8 @@ step rx_capture tests/unit/run.sh
 step occ_check tests/occ_check/run.sh
 step reset_x tests/reset_x/run.sh
 step shift_proof tests/proofs/shift_d.sh
+step bench_carry make bench-carry
+step bench_records make bench-records
 step scan_shift make scan-shift-final
 step floorplan make check-floorplan
 step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl

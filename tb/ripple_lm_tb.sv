@@ -344,6 +344,7 @@ class ripple_lm_bench;
   bit          continuity_on  = 1'b0;
   longint      received       = 0;
   longint      received_kind [4];
+  longint      lock_time [LANES];         // timestamp of each lane's last checked lock record
   longint      tlast_seen     = 0;
   longint      hold_checks    = 0;
   longint      continuity_checked = 0;
@@ -416,6 +417,7 @@ class ripple_lm_bench;
     message = tracker[l].take_record(record.kind, int'(record.position), int'(record.count),
                                      longint'(record.timestamp));
     if (message != "") fail($sformatf("record %s: %s", record_text(raw), message));
+    else if (record.kind == KIND_LOCK) lock_time[l] = longint'(record.timestamp);
     judge_skipped(l);
     if (message == "" && !was_known && tracker[l].key_known && tracker[l].state == LANE_LOCKED &&
         record.kind == KIND_ERROR)
@@ -1491,10 +1493,78 @@ class ripple_lm_bench;
                      tracker[6].losses));
     reg_read(REG_CHECK + 8'd6, value);
     if (value != make_check(5, 48, 1)) fail($sformatf("CHECK[6] reads %08h", value));
+
+    restart_window();
     finish_checks(1);
     note("idle_loss: checked one loss of lock with the logger idle gives one loss and one lock record, LOST_RECORDS 0");
     note("idle_loss: checked a lane map swap gives two lock records and loses nothing");
     note("idle_loss: checked THRESHOLD 0 at 48 errors, THRESHOLD 1 and 48 at and below the threshold");
+  endtask
+
+  // RESTART WINDOW
+  // Lane 3 hunts on a dead source, seeding every 7 cycles, when a map write moves it to a clean source
+  // together with lane 5, which was locked. Neither unit may seed in the first 4 cycles of the new map,
+  // so both lock on the same word. A seed in the cycle of the write would take a dead word and lock 3
+  // cycles late. Lane 5's lock, 5 cycles after each write, locates lane 3's seed cycles, and the second
+  // write of each trial is steered onto one at ring-clock resolution.
+  task restart_window();
+    int      hunt_map  [LANES] = '{0, 1, 2, 6, 4, 5, 0, 1};
+    int      clean_map [LANES] = '{0, 1, 2, 7, 4, 4, 0, 1};
+    int      start_map [LANES] = '{0, 1, 2, 3, 4, 4, 0, 1};
+    int      steer     [3]     = '{0, -1, 1};
+    longint  restart_hunt;
+    longint  restart_clean;
+    longint  offset;
+    longint  send;
+    int      trials;
+    int      hits;
+
+    // sources 5 to 7 unread, then 6 dead
+    for (int l = 4; l < 7; l++) set_check(l, make_check(5, 8, 1));
+    set_lane_map(make_lane_map(start_map));
+    wait_locks(8'hFF, 3000.0, "restart window start");
+    set_source(6, 5, 1);
+
+    trials = 0;
+    hits = 0;
+    while (trials < 21 && hits < 3) begin
+      map_write_at(hunt_map, 0, 0, send);
+      wait_locks(8'h20, 3000.0, "lane 5 moved to source 5");
+      restart_hunt = lock_time[5] - 5;
+      offset = restart_hunt - send;
+
+      map_write_at(clean_map, 1, restart_hunt + 4 + steer[trials % 3] - offset, send);
+      wait_locks(8'h28, 3000.0, "lanes 3 and 5 moved to clean sources");
+      restart_clean = lock_time[5] - 5;
+      if (floor_mod(restart_clean - restart_hunt - 4, 7) == 0) hits++;
+      if (lock_time[3] != lock_time[5])
+        fail($sformatf("restart: lane 3 locked at %0d, lane 5 at %0d, after one map write %0d cycles into lane 3's hunt",
+                       lock_time[3], lock_time[5], restart_clean - restart_hunt));
+      trials++;
+    end
+    if (hits == 0) fail($sformatf("restart: none of %0d map writes came on a seed cycle of lane 3", trials));
+    note($sformatf("idle_loss: checked lanes 3 and 5 lock on one word after %0d map writes, %0d of them on a seed cycle of lane 3",
+                   trials, hits));
+  endtask
+
+  // A map write whose frame starts when rx_cycle is congruent to aim modulo 7, when aimed.
+  task map_write_at(input int sources [LANES], input bit aimed, input longint aim, output longint send);
+    bit [31:0] lane_map;
+    bit [31:0] old;
+    bit [7:0]  moved;
+    lane_map = make_lane_map(sources);
+    old = lane_map_model;
+    moved = 0;
+    for (int l = 0; l < LANES; l++)
+      if (map_source(old, l) != map_source(lane_map, l)) moved[l] = 1'b1;
+    settle(moved);
+    lane_map_model = lane_map;
+    for (int l = 0; l < LANES; l++) if (moved[l]) tracker[l].hunt(lane_can_lock(l));
+    @(negedge vif.clk_ring);
+    for (int wait_cycles = 0; aimed && floor_mod(rx_cycle - aim, 7) != 0 && wait_cycles < 40; wait_cycles++)
+      @(negedge vif.clk_ring);
+    send = rx_cycle;
+    reg_write(REG_LANE_MAP, lane_map);
   endtask
 
   // RESETS
@@ -1964,6 +2034,82 @@ class ripple_lm_bench;
                    ring_accesses, ring_latency_max[RING], ring_latency_max[RX], ring_latency_max[SYS]));
   endtask
 
+  // TIMESTAMP CARRY
+  // Only the preset top in tests/bench runs this test: it starts the timestamp at +time_start, shortly
+  // before the carry into bit 36, which no run from reset can reach. Every lane has errors in the
+  // words on either side of the carry, and snapshots bracket it.
+  task read_time(output longint timestamp);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_write(REG_RX_CONTROL, RX_SNAPSHOT);
+    reg_read(REG_TIME_SNAP_LO, low);
+    reg_read(REG_TIME_SNAP_HI, high);
+    timestamp = {high[14:0], low};
+  endtask
+
+  // The earliest word in which every lane can still take a scheduled error.
+  function longint open_word();
+    longint word;
+    word = 0;
+    foreach (tracker[l]) if (future_word(tracker[l].key, 8) > word) word = future_word(tracker[l].key, 8);
+    return word;
+  endfunction
+
+  task test_time_carry();
+    localparam longint CARRY = 64'd1 << 36;
+    longint  start;
+    longint  time_first;
+    longint  time_last;
+    longint  cycle_first;
+    realtime ns_first;
+
+    if (!$value$plusargs("time_start=%d", start)) begin
+      fail("time_carry needs +time_start and the preset top of tests/bench");
+      return;
+    end
+    bring_up();
+    wait_locks(8'hFF, 3000.0, "start");
+    probe_keys(8'hFF);
+    drain(3000.0);
+
+    cycle_first = rx_cycle;
+    ns_first = $realtime;
+    read_time(time_first);
+    if (time_first < start || time_first > start + rx_cycle) begin
+      fail($sformatf("TIME_SNAP %0d, the preset to %0d did not take", time_first, start));
+      return;
+    end
+    if (time_first > CARRY - 1000) begin
+      fail($sformatf("TIME_SNAP %0d, too close to the carry at %0d", time_first, CARRY));
+      return;
+    end
+
+    // traffic up to the carry
+    random_errors(40);
+    rx_cycles(int'(CARRY - 200 - open_word()));
+    random_errors(0);
+    rx_cycles(20);
+
+    // errors 8 words apart around the carry
+    for (int l = 0; l < LANES; l++)
+      for (longint word = CARRY - 16; word <= CARRY + 16; word += 8)
+        schedule_word(l, word, random_positions($urandom_range(3, 1)), tracker[l].key);
+    rx_cycles(int'(CARRY + 40 - open_word()));
+    random_errors(40);
+    rx_cycles(2000);
+    random_errors(0);
+    drain(5000.0);
+
+    read_time(time_last);
+    if (time_last < CARRY) fail($sformatf("TIME_SNAP %0d after the carry, bit 36 never set", time_last));
+    if (time_last - time_first < longint'(($realtime - ns_first - 400.0) / period_ns) ||
+        time_last - time_first > rx_cycle - cycle_first)
+      fail($sformatf("TIME_SNAP moved %0d in %0d clk_rx cycles", time_last - time_first, rx_cycle - cycle_first));
+    finish_checks(1);
+    note($sformatf("time_carry: checked records on every lane 16 words either side of the carry into bit 36, TIME_SNAP %0d then %0d",
+                   time_first, time_last));
+  endtask
+
   // CAPTURE MODE
   task scan_cycles(int count);
     repeat (count) @(posedge vif.clk_scan);
@@ -2151,6 +2297,7 @@ class ripple_lm_bench;
     foreach (received_kind[k]) received_kind[k] = 0;
     foreach (trial_outcomes[k]) trial_outcomes[k] = 0;
     foreach (unchecked_locks[l]) unchecked_locks[l] = 0;
+    foreach (lock_time[l]) lock_time[l] = -1;
     foreach (reg_model[a]) reg_model[a] = 32'd0;
     for (int l = 0; l < LANES; l++) begin
       tracker[l]     = new(l);
@@ -2189,6 +2336,7 @@ class ripple_lm_bench;
       "min_resets": test_min_resets();
       "ring":       test_ring();
       "capture":    test_capture();
+      "time_carry": test_time_carry();
       default:      fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
