@@ -75,6 +75,7 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include flow/views.mk
+include flow/picture.mk
 endif
 
 # Test targets that stand beside the flow

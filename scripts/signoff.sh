@@ -39,7 +39,8 @@ signoff_step() {
 }
 
 # SIGN-OFF
-step signoff signoff_step "$logs/signoff.signoff"
+# SIGNOFF_ARGS passes options such as --record or --release to the run.
+step signoff signoff_step "$logs/signoff.signoff" ${SIGNOFF_ARGS:-}
 grep '^SIGNOFF ' "$logs/signoff.signoff" | sed 's/^/        /'
 
 # OWN CHECKS

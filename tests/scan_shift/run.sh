@@ -3,9 +3,10 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=$ROOT/build/ripple_lm
-NETLIST=${NETLIST:-$BUILD/scan_shift/ripple_lm.v}
+SCAN_SHIFT_DIR=${SCAN_SHIFT_DIR:-$BUILD/scan_shift}
+NETLIST=${NETLIST:-$SCAN_SHIFT_DIR/ripple_lm.v}
 REPORT=$BUILD/place/scan_chains.rpt
-OUT=$BUILD/scan_shift/sim_$(basename "$NETLIST" .v)
+OUT=$SCAN_SHIFT_DIR/sim_$(basename "$NETLIST" .v)
 LOG=$OUT/scan_shift.log
 SEED=${SEED:-1}
 
@@ -22,18 +23,18 @@ fi
 # TOOLS AND INPUTS
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-# Kit gates, fillers and taps, own flops and clock gate
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
 CELLS=""
-for group in AO INVBUF OA SIMPLE; do
+for group in AO INVBUF OA SIMPLE SEQ; do
   CELLS="$CELLS $(ls "$STDCELL"/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -n 1)"
 done
-CELLS="$CELLS $STDCELL/empty.v $ROOT/tests/scan_shift/seq_cells.v"
+CELLS="$CELLS $STDCELL/empty.v"
 [ "$(echo $CELLS | wc -w)" -eq 6 ] || fail "missing cell models in $STDCELL"
 for cell_file in $CELLS; do
   [ -f "$cell_file" ] || fail "missing cell models $cell_file"
 done
-command -v verilator > /dev/null || fail "verilator not found"
+command -v iverilog > /dev/null || fail "iverilog not found"
+command -v vvp > /dev/null || fail "vvp not found"
 [ -f "$NETLIST" ] || fail "missing netlist $NETLIST"
 [ -f "$REPORT" ] || fail "missing chain report $REPORT"
 [ -f "$ROOT/macros/fakeregfile_64x64.v" ] || fail "missing macros/fakeregfile_64x64.v"
@@ -43,8 +44,11 @@ mkdir -p "$OUT"
 
 # NETLIST
 # The kit models its RVT cells only. The other flavours have the same
-# functions, so the copy names them RVT.
-sed -e 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g' "$NETLIST" > "$OUT/ripple_lm.v"
+# functions, so the copy names them RVT. Fillers, decaps and taps have no
+# pins and are left out.
+sed -e 's/_ASAP7_75t_\(L\|SL\)\b/_ASAP7_75t_R/g' \
+  -e '/^ *\(FILLER\|FILLERxp5\|TAPCELL\|DECAPx[0-9]*\)_ASAP7_75t_R [^ ]* ();$/d' \
+  "$NETLIST" > "$OUT/ripple_lm.v"
 if [ $# -eq 1 ]; then
   cp "$OUT/ripple_lm.v" "$OUT/ripple_lm.clean.v"
   sed -i -f "$1" "$OUT/ripple_lm.v" || fail "fault $1 does not apply"
@@ -57,23 +61,35 @@ fi
 LENGTHS=$(awk '$1 ~ /^[0-9]+$/ { printf " +length%s=%s", $1, $3 }' "$REPORT")
 [ "$(echo $LENGTHS | wc -w)" -eq 16 ] || fail "$REPORT does not list 16 chains"
 
-# BUILD
-# Unoptimised C++ builds fastest, and the shift itself takes seconds.
+# COMPILE
+# The flop models' specify blocks draw a warning on an ifnone edge path.
+# Timing is not simulated, so only errors count.
 START=$(date +%s)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-  --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  --top-module scan_shift_tb -Mdir "$OUT/obj" -o scan_shift \
+iverilog -g2012 -s scan_shift_tb -o "$OUT/scan_shift.vvp" \
   "$ROOT/tests/scan_shift/scan_shift_tb.sv" "$OUT/ripple_lm.v" \
   "$ROOT/macros/fakeregfile_64x64.v" "$ROOT/tests/scan_shift/fakeram_256x64.v" \
-  $CELLS > "$OUT/build.log" 2>&1 \
-  || { grep "%Error" "$OUT/build.log" | head -n 20; fail "build failed"; }
+  $CELLS > "$OUT/compile.log" 2>&1 \
+  || { grep -i "error" "$OUT/compile.log" | head -n 20; fail "compile failed"; }
 BUILT=$(date +%s)
 
+# The flop models clock their tables from the delayed signals of their timing
+# checks. Icarus Verilog 13 drives them as copies of clock and data, but
+# release 12 leaves them undriven and every flop stays at x.
+if grep -q "delayed signal .* will not be driven" "$OUT/compile.log"; then
+  fail "$(iverilog -V 2>&1 | head -n 1) leaves the flops' delayed clock and data undriven"
+fi
+
 # SHIFT
-timeout 1200 "$OUT/obj/scan_shift" $LENGTHS +seed=$SEED > "$LOG" 2>&1
+# The models have no delays. A flop whose clock passes through more cells than
+# its scan neighbour's clock and scan path together (with a margin of about
+# four cells) takes the neighbour's new value, and its chain fails.
+timeout 1200 vvp -n "$OUT/scan_shift.vvp" $LENGTHS +seed=$SEED > "$LOG" 2>&1
+STATUS=$?
 END=$(date +%s)
-grep -v "^- " "$LOG" | tail -n 40
-echo "build $((BUILT - START)) s, shift $((END - BUILT)) s"
+grep -v "\$finish called" "$LOG" | tail -n 40
+echo "compile $((BUILT - START)) s, shift $((END - BUILT)) s"
+[ $STATUS -eq 124 ] && fail "shift timed out after 1200 s"
+[ $STATUS -eq 0 ] || fail "vvp exited with status $STATUS"
 
 if grep -q "^SCAN SHIFT PASS$" "$LOG" && ! grep -q "SCAN SHIFT FAIL" "$LOG"; then
   exit 0

@@ -90,12 +90,13 @@ module scan_shift_tb;
   int          length [CHAINS];
   int          cycles;
   bit          stream_in  [CHAINS][MAX_CYCLES];
-  bit          stream_out [CHAINS][MAX_CYCLES];
+  logic        stream_out [CHAINS][MAX_CYCLES];
   int unsigned seed = 1;
   int          failures = 0;
 
   initial begin
     int longest;
+    int value;
     int compared;
     int mismatches;
     bit expected;
@@ -104,11 +105,12 @@ module scan_shift_tb;
     void'($urandom(seed));
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c]) || length[c] < 1) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), value) || value < 1) begin
         $display("chain %0d has no length", c);
         $display("SCAN SHIFT FAIL");
         $finish;
       end
+      length[c] = value;
       longest = length[c] > longest ? length[c] : longest;
     end
 
@@ -167,7 +169,7 @@ module scan_shift_tb;
       for (int k = length[c]; k < cycles; k++) begin
         expected = stream_in[c][k - length[c]] ^ length[c][0];
         compared++;
-        if (stream_out[c][k] != expected) begin
+        if (stream_out[c][k] !== expected) begin
           if (mismatches == 0) begin
             $display("chain %0d: first mismatch at cycle %0d, scan_out %b, expected %b",
                      c, k, stream_out[c][k], expected);

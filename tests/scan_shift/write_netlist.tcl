@@ -6,7 +6,11 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
   set stage $::env(STAGE)
 }
 set placed_db [file join $::dir($stage) $::design.odb]
-set netlist [file join $::build scan_shift [expr {$stage eq "place" ? "$::design.v" : "${::design}_$stage.v"}]]
+set out_dir [file join $::build scan_shift]
+if {[info exists ::env(SCAN_SHIFT_DIR)] && $::env(SCAN_SHIFT_DIR) ne ""} {
+  set out_dir $::env(SCAN_SHIFT_DIR)
+}
+set netlist [file join $out_dir [expr {$stage eq "place" ? "$::design.v" : "${::design}_$stage.v"}]]
 
 read_lef $::tech_lef
 foreach lef [concat $::cell_lefs $::macro_lefs] {
