@@ -76,6 +76,7 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include flow/views.mk
 include flow/picture.mk
+include flow/doc.mk
 endif
 
 # Test targets that stand beside the flow

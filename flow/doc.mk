@@ -1,0 +1,29 @@
+# INTEGRATION TABLES
+# The scan chain and clock tree tables of the integration notes are written
+# from the final database and the clock check's log. Neither is a
+# prerequisite, since the final database's rule would start the layout
+# stages. A missing file stops the target instead.
+CLOCK_LOG   ?= build/signoff_steps/clocks.log
+SCAN_REPORT ?= $(BUILD)/place/scan_chains.rpt
+RUN         ?=
+DOC_WORK    ?= $(BUILD)/doc_tables
+DOC_TABLES  := doc/generated
+
+.PHONY: doc-tables
+
+doc-tables:
+	@test -n "$(RUN)" || { echo "RUN must name the run the tables come from, as in RUN=route-r8" >&2; false; }
+	@for file in $(FINAL_DB) $(SCAN_REPORT) $(CLOCK_LOG); do \
+	  test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
+	done
+	@mkdir -p $(DOC_WORK)
+	@rm -f $(DOC_WORK)/scan_chains.txt
+	@echo "$(OPENROAD) scripts/scan_chain_table.tcl > $(DOC_WORK)/scan_chain_table.log"
+	@SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_TABLE=$(DOC_WORK)/scan_chains.txt \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/scan_chain_table.tcl \
+	  > $(DOC_WORK)/scan_chain_table.log 2>&1 \
+	  || { tail -25 $(DOC_WORK)/scan_chain_table.log; false; }
+	@grep "^SCAN CHAIN TABLE PASS" $(DOC_WORK)/scan_chain_table.log \
+	  || { tail -25 $(DOC_WORK)/scan_chain_table.log; false; }
+	python3 scripts/integration_tables.py --run $(RUN) --chains $(DOC_WORK)/scan_chains.txt \
+	  --clock-log $(CLOCK_LOG) --out $(DOC_TABLES)
