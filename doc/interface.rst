@@ -536,7 +536,9 @@ The tester follows this sequence:
 5. Lower test_capture, wait 8 ns, and return to step 2 to unload.
 6. To leave test, lower scan_en, then test_mode.
 
-No clock tree sees a pulse shorter than its functional half period at any step.
+No clock tree sees a pulse shorter than its functional half period at any step. In the layout, where the
+tree's rising and falling delays differ, the functional clock's own high and low phases at each point of the
+tree are the measure: every capture pulse matches them, and no phase at any step is shorter than both.
 
 In both test modes the ring domain runs on clk_scan, so ring frames are clocked by clk_scan. An access to
 an rx or sys register then needs clock edges of that domain, which in capture mode come only from its OCC.

@@ -51,6 +51,7 @@ step shift_proof tests/proofs/shift_d.sh
 step bench_carry make bench-carry
 step bench_records make bench-records
 step scan_shift make scan-shift-final
+step occ_gate make occ-check-final
 step floorplan make check-floorplan
 step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl
 step cells openroad -no_init -exit scripts/check_cells.tcl
