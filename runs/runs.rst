@@ -138,3 +138,13 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - 8,772 um2 cells, 50.2% of the core, IR drop 2.22%
      - :doc:`08_test_modes_eco`
+   * - route-r9
+     - 0bdd296
+     - GDS after the ECO
+     - +17.0 (func, sign-off)
+     - 0
+     - +6.0 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - 8,777 um2 cells, trees at 354.5 and 344.1 ps
+     - :doc:`09_route_r9_tree_aim`
