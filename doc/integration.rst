@@ -102,6 +102,11 @@ west edge.
      - M5
      - scan_out[0:15]
 
+The final positions are in the pin table of the views (ripple_lm_pins.csv), one row for each signal pin with
+its direction, side, layer, centre in um and the clock of its func budget. A pin without a budget has the
+clock "none" and the reason in its note (a clock, an asynchronous input or a pin held by case analysis).
+``make check-views`` holds the table to the final database and to the floorplan's pin order.
+
 The port budgets below are taken at the mean clock arrival inside the block, so the chip's trees on the
 other side must have the same insertion. Every input is driven as by BUFx4_ASAP7_75t_R, and every output
 drives 4 fF.
@@ -158,6 +163,13 @@ Clocks
 The four clocks are asynchronous to one another. The PHY's launch tree for rx_data must match the 350 ps of
 clk_rx, and the capture DMA's tree the 350 ps of clk_sys.
 
+The trees below were measured by the clock check on the final layout of run |clock_run|, in every mode at
+each corner. The insertion of a tree is the mean arrival over its sinks, and the skew is the spread from its
+earliest to its latest sink. At SS the last column gives the distance of the clk_rx and clk_sys means from
+the 350 ps above.
+
+.. include:: generated/clock_trees.rst
+
 Test
 ----
 
@@ -166,6 +178,19 @@ short, test_mode is static within a test, scan_en changes only with clk_scan hel
 each side of the edge, and the scan load sets TEST_CAPTURE to the domain of each at-speed pattern. The 16
 chains do not cross clock domains and may invert. In test mode the reset pins drive the resets directly, so
 the tester must hold rst_rx_n, rst_sys_n and rst_ring_n high except to reset.
+
+The chains below were traced from each scan_in pin to its scan_out pin in the final database of run
+|chain_run|. Every scan flop drives only its inverted output, so a chain returns the inverse of the bits
+shifted in when its flops and inverters add up to an odd count.
+
+.. include:: generated/scan_chains.rst
+
+The chains were stitched by location after global placement and balanced within each domain. Each domain
+first took one chain, and every further chain went to the domain whose chains were longest at that point.
+The flops of a domain were then cut west to east into stripes of equal count, one for each chain, so that
+the chains of one domain differ by one flop at most. Falling-edge flops lead their chain, because one
+placed behind a rising-edge flop would take the bit launched in the same pulse, and in that order the chains
+need no lock-up latch.
 
 Resets
 ------
@@ -190,7 +215,7 @@ Views
 
 The chip takes the block from the views below. ``make views`` writes them from the final database and its
 SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views`` checks
-them against the RTL ports.
+them against the RTL ports and the final database.
 
 .. list-table::
    :header-rows: 1
@@ -199,13 +224,20 @@ them against the RTL ports.
      - holds
      - leaves out
    * - ripple_lm.lef
-     - abstract of the routed block: outline, signal pins on M4 and M6 (west and east) and M5 (south), VDD
-       and VSS on the M8 and M9 straps, obstructions that follow the block's own shapes on every layer
+     - abstract of the routed block: bounding rectangle, signal pins on M4 and M6 (west and east) and M5
+       (south), VDD and VSS on the M8 and M9 straps, obstructions that follow the block's own shapes on every
+       layer and cover the notch
      - antenna values, wiring inside the block
-   * - ripple_lm_SS.lib, ripple_lm_TT.lib, ripple_lm_FF.lib
-     - func mode timing model of one corner each, with the routed parasitics, the derates of the sign-off
+   * - ripple_lm.def
+     - the routed block with the L outline as its DIEAREA polygon, cells, pins and wiring
+     -
+   * - ripple_lm_pins.csv
+     - pin table, described in the section Pins
+     - supply pins
+   * - ripple_lm_MODE_CORNER.lib, for func, shift and capture at SS, TT and FF
+     - timing model of one mode at one corner, with the routed parasitics, the derates of the sign-off
        constraints and the corner's operating conditions
-     - shift and capture modes, power, noise
+     - power, noise
    * - ripple_lm_func.sdc, ripple_lm_shift.sdc, ripple_lm_capture.sdc
      - each mode's constraints as the block was signed off, with the clock tree built
      - the sign-off's other corners, which may pick other reference pins
@@ -216,20 +248,91 @@ them against the RTL ports.
      - parasitics of the final stage, extracted once with the platform's one rule set
      - a separate extraction for each corner
 
-The LEF outline is a rectangle of 168.804 x 162.54 um. The notch, at x 109.728 to 168.804 and y 97.47 to
-162.54 um, is obstructed on every layer, so the chip's tools see it as blocked. The PLL that stands
-there must be allowed to overlap the block's outline.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from its mode's own constraints, so the case analysis of test_mode and scan_en and
+the clocks that the mode stops are built into its arcs. The models carry no case analysis themselves, and
+the chip must time each one with the pin values of its mode (section Test above). Every mode can be
+modelled, with the clocks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock pins
+     - scan_in and scan_out timed on
+     - other ports
+   * - func
+     - clk_rx, clk_sys, clk_ring
+     - the clock of the register at the chain's end, from the falling edge where that register is a
+       falling-edge flop
+     - as in the budget table of the section Pins
+   * - shift
+     - clk_scan
+     - clk_scan
+     - axis, ring and scan ports on clk_scan. rx_data has setup arcs only, from its 900 ps bound as an
+       asynchronous input.
+   * - capture
+     - clk_rx, clk_sys, clk_scan
+     - the chain's capture clock, which is clk_scan for the ring domain
+     - rx_data on clk_rx, axis ports on clk_sys, ring ports on clk_scan
+
+In shift, scan_en holds the SE pin of every functional clock gate (lane counters and log banks) at 1. With
+that constant, OpenROAD turns off the ICG's unconditional arc from CLK to GCLK, because the kit's ICGs have a
+conditional arc there for the falling edge only. The rising edge then stops at the gate, the registers
+behind it are unclocked, and five scan inputs and five scan outputs had no arcs in the first shift models.
+The shift models are therefore written with the scan enable's value set on the scan flops' SE pins and on
+the two OCC AND gates instead of on the scan_en port, which leaves the gates' SE unknown, and with a false
+path from scan_en, which then carries no arcs, as under case analysis.
 
 The timing models are written without the driving cell on the inputs, because write_timing_model adds the
 clock port's driver to every arc. With it, the clock-to-output of ring_out_data at SS came out 23 ps longer
 and the hold requirement of axis_tready 9 ps smaller, which hides hold misses at the top. At the chip the
-real drivers of the block's inputs take its place. Output arcs are tables over the load. Each model has only its own corner loaded, because with
-several corners in one session the fast model takes the slow corner's clock-to-output.
+real drivers of the block's inputs take its place. Output arcs are tables over the load. Each model has only
+its own corner loaded, because with several corners in one session the fast model takes the slow corner's
+clock-to-output.
 
 The RAMs have a typical view only, which is read at every corner under the derates of the constraints (0.90
 early and 1.10 late). The resets and test_capture carry only the setup arcs of their bounds, and their
-release is governed by the sections Resets and Test above. clk_scan, test_mode and scan_en carry no arcs,
-since func mode holds them.
+release is governed by the sections Resets and Test above. In func, clk_scan, test_mode and scan_en carry no
+arcs, since the mode holds them. test_capture has no arcs in shift, where the functional clocks of its
+synchronizers are stopped.
 
 The port budgets in the SDC files refer to the register nearest each clock's mean arrival, which was picked
 at SS.
+
+Notch
+~~~~~
+
+The final die is 168.75 x 162.54 um with the notch at x 109.674 to 168.75 and y 97.47 to 162.54 um. The DEF
+states the L as its DIEAREA polygon, and the GDS carries the same polygon on the outline layer (235/0), so
+both give the true outline. The LEF can state only the bounding rectangle, and it obstructs the notch on
+every layer, because the kit's technology LEF has no overlap layer.
+
+The chip floorplan places the PLL in the notch, overlapping the LEF rectangle there, and takes the block's
+outline from the DEF or the GDS for overlap and spacing checks. No shape of the block lies in the notch.
+
+A 4 um keep-out runs along both notch edges, because of the PLL's supply noise. It holds no cells and no
+signal pins, but the wiring is not kept out of it. The nearest shapes in the final database of run route-r8
+and its GDS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shapes
+     - nearest to the notch edges
+   * - cells
+     - 4.05 um
+   * - signal pins
+     - 6.25 um (axis_tready on M4)
+   * - VDD and VSS pins, the M8 and M9 straps
+     - 0.53 um, with 48 strap shapes inside the keep-out
+   * - routing on M2 to M4
+     - 0.07 um
+
+``make check-views`` measures the cells and the signal pins against the 4 um, and fails on a supply strap that
+reaches a notch edge. The M8 and M9 straps end 0.53 um short of the edges, inside the keep-out, because the
+grid takes its pins out to the die outline. They switch nothing, but they bring the block's supply mesh
+within 4 um of the PLL, and whether the chip accepts that is an open point. Pulling them back means a new
+power grid and a new placement.
