@@ -119,3 +119,13 @@ DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a se
        at-speed pattern pulses one domain, and the ring domain has patterns of its own on clk_scan.
      - tests/occ_check/run.sh with capture_select, '+test=capture' (ring reads of rx and sys registers
        complete only through pulses of the named OCC), capture-mode constraints
+
+Open finding
+------------
+
+A slip that a check unit sends in the same cycle as a write to the lane map is applied to the lane's new
+physical source, because the crossbar already uses the written map. A scratch run of the top-level bench
+aimed such a write at a slip of lane 3, moved onto source 4. Locked lane 4 then lost lock, and lanes 3, 4
+and 5 kept losing lock in turn. The interface specification does not rule on slips that coincide with a
+map write, and the RTL is frozen, so this stands open. The committed bench avoids the case, and its
+restart trial moves lane 3 onto a source that no other lane reads.

@@ -2,9 +2,9 @@ RIPPLE-LM integration notes
 ===========================
 
 RIPPLE-LM is a flat hard block with an L outline. The chip places two copies, one for each eight-lane PHY
-port, and the north-east notch of the L holds the PLL. The first cut of the outline is 160 x 154 um with the
-notch at x 104 to 160, y 92.4 to 154. The final size comes from the first synthesis and will be given
-with the abstract, which states the L.
+port, and the north-east notch of the L holds the PLL. The die is 168.75 x 162.54 um with the notch at
+x 109.674 to 168.75 and y 97.47 to 162.54 um, scaled from a first cut of 160 x 154 um so that the
+starting utilization over the L was 53%. The DEF and the GDS state the L, and the LEF its bounding box.
 
 No cell of the block stands within 4 um of the notch edges, and no pin stands on the notch edges or on the
 north edge. Signals use M1 to M7.
@@ -32,7 +32,8 @@ which lands through V9 on every M9 strap of its own net that lies wholly under i
 
 The block must be placed unmirrored with its origin on a VSS bump centre. The M8 and M9 straps are drawn
 on the same lattice, nine of each net every 50 um, so that every pad covers three straps of its own net.
-A copy placed off the lattice or mirrored loses that alignment and must be analysed again.
+A copy placed off the lattice or mirrored loses that alignment and must be analysed again. Both copies
+on the chip follow the rule, so their origins stand a whole number of 50 um steps apart in x and in y.
 
 .. list-table::
    :header-rows: 1
