@@ -339,7 +339,10 @@ path into the OCCs is a static crossing.
      - 80 ps
      -
 
-The 350 ps matches the PHY's launch tree, and the port budgets are taken at the mean arrival.
+The 350 ps matches the PHY's launch tree, and the port budgets are taken at the mean arrival. The delay
+chain at each root is sized on placement estimates, which overstate each tree by a factor of its own. The
+factors were measured on an earlier layout (0.886 for clk_rx, 0.942 for clk_sys), and each chain aims at
+350 ps divided by its factor.
 
 Clock gates sit on each lane's counters and on each log bank. The bit counter runs while its lane is
 locked and the error counter only on cycles with errors. A bank's gate (RAM clock and controller) is open
