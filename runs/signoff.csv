@@ -1,15 +1,15 @@
 name,figure,value
 ripple_lm,bench_compared_bits_per_cycle,384
-ripple_lm,cell_area_um2,8771.68
+ripple_lm,cell_area_um2,8776.88
 ripple_lm,core_area_um2,27072
 ripple_lm,die_area_um2,27428.6
 ripple_lm,excepted_endpoints,15742
 ripple_lm,exceptions,20
-ripple_lm,hold_slack_ns,0.00315
+ripple_lm,hold_slack_ns,0.002124
 ripple_lm,max_delays_ns,0.9
 ripple_lm,period_ns,0.903
-ripple_lm,power_mw,127.42
-ripple_lm,setup_slack_ns,0.018014
+ripple_lm,power_mw,127.489
+ripple_lm,setup_slack_ns,0.017042
 ripple_lm,synth_cells,54900
 ripple_lm,timed_endpoints,68209
-ripple_lm,wire_length_um,340358
+ripple_lm,wire_length_um,340478
