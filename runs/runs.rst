@@ -148,3 +148,23 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - 8,777 um2 cells, trees at 354.5 and 344.1 ps
      - :doc:`09_route_r9_tree_aim`
+   * - route-r10
+     - a881cf2
+     - GDS, clean `make signoff`
+     - +17.0 (func, sign-off)
+     - 0
+     - +6.0 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - 8,777 um2 cells, identical to route-r9
+     - :doc:`10_clean_signoff`
+   * - route-r11
+     - 14bc535
+     - GDS, clean `make signoff` with --release
+     - +17.0 (func, sign-off)
+     - 0
+     - +6.0 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - identical to route-r10, SIGNOFF PASS with --release
+     - :doc:`10_clean_signoff`

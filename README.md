@@ -8,104 +8,147 @@ read out over AXI4-Stream. Configuration goes over a byte-wide register ring. Th
 `ripple_lm`, in ASAP7 at 1.107 GHz (clk_rx), with clk_sys at 1.0 GHz, clk_ring at 200 MHz and clk_scan at
 100 MHz, in the modes func, shift and capture.
 
-![Placement of run place-r7](runs/place_r7.png)
+![Final routed layout of run route-r10](runs/route_r10_layout.png)
 
-Sign-off passes on the routed layout of run route-r8: `signoff run signoff/ripple_lm.toml` gives
-**SIGNOFF PASS** (signoff-8), with nothing pending, and every own script passes on the same layout. The
-one step left is `make signoff` as one command from a clean checkout, which has not run yet.
+The picture is the final routed layout of run route-r10: the L outline with the PLL's notch and its keep-out
+(hatched), the twelve RAMs in grey, the cells coloured by unit, and the clk_rx, clk_sys and ring/scan clock
+trees drawn over them.
 
-The RTL is frozen at commit 07673d5. Changes after it are in the constraints, the flow and the documents.
+## Release 1.0
+
+Release 1.0 is commit 14bc535. `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a
+clean checkout of that commit with `build/` linked to an empty folder, in 1 h 58 min on 8 threads (12.9 GB
+peak). Sign-off gave **SIGNOFF PASS** at ripple_lm with `--release` (30 checks passed, the lock, the record
+and the die_area_um2 goal among them, nothing pending), and all 14 steps of the target passed, the 13 own
+scripts among them. That run is route-r11, recorded with the run before it in
+[runs/10_clean_signoff.rst](runs/10_clean_signoff.rst).
+
+The run before it, route-r10 at commit a881cf2, built every stage from a clean checkout in 1 h 51 min and
+passed every own script, but its sign-off step stopped at once, because a release run cannot also record.
+The figures were then recorded by `signoff run --record` on route-r10's layout (signoff-10, SIGNOFF PASS,
+29 checks). Commit 14bc535 differs from a881cf2 only in documents, and every database of route-r11 is
+byte-identical to route-r10's, so the figures below, taken from route-r10 and signoff-10, are route-r11's
+too. The commits after 14bc535 change only the README, the documents and the run records, runs/signoff.csv
+among them, which sign-off's --record run wrote. CI passed at a881cf2 (13 of 13 steps, 18.5 minutes).
+
+The RTL is frozen at commit 07673d5. Changes after it are in the constraints, the flow, the checks and the
+documents.
 
 ## Targets and results
 
-Figures name the run in [runs/runs.rst](runs/runs.rst) and the commit of its flow. Slack rests on
-typical-only RAM views with a 10% derate and is an estimate.
+Every figure below is from route-r10 at commit a881cf2 and its sign-off run signoff-10, unless the row names
+another run. Slack rests on typical-only RAM views with a 10% derate and is an estimate.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| compared bits per clk_rx cycle | 384 | 384 | bench workload, signoff-7 | met |
-| size | about 50,000 cells | 50,047 logic cells (54,900 with buffers and ties) | synthesis of route-r5 to route-r8, 07673d5 | met |
-| RECORDS_PER_CYCLE | 2 to 4 | 2 | synthesis of route-r5 to route-r8, 07673d5 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +18.0 / +90.9 / +125.5 ps | signoff-7 on route-r8, 9ee3636 | met |
-| hold, func, SS / TT / FF | slack >= 0 | +14.8 / +9.0 / +5.6 ps | signoff-7 on route-r8, 9ee3636 | met |
-| setup and hold, shift | slack >= 0 | setup +40.9 ps, hold +15.3 / +8.7 / +3.2 ps (SS / TT / FF) | signoff-7 on route-r8, 9ee3636 | met |
-| setup and hold, capture | slack >= 0 | setup +18.0 ps, hold +14.8 / +9.0 / +5.6 ps | signoff-7 on route-r8, 9ee3636 | met |
-| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | signoff-7 on route-r8, 9ee3636 | met |
-| skew per domain | 80 ps | at most 51.9 ps in every mode and corner, extracted | scripts/check_clocks.tcl on route-r8, 9ee3636 | met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 338.1 and 365.9 ps at SS, extracted | scripts/check_clocks.tcl on route-r8, 9ee3636 | met |
-| starting utilization over the L | 53% | 52.99% | place-r7, fb27263 | met |
-| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl on place-r7, fb27263 | met |
-| SLVT share | at most 28% of cells | 3.94% | scripts/check_cells.tcl on route-r8, 9ee3636 | met |
-| signal layers | M1 to M7 | routing check passes, 0 router violations | signoff-7 on route-r8, 9ee3636 | met |
-| static IR drop | 3% per rail at SS | 2.22% (14.0 mV) at the bump landing points | signoff-7 on route-r8, 9ee3636 | met |
-| OCC check | two pulses per trigger, no short pulse | passes (696 triggers per OCC) | tests/occ_check, 07673d5 | met in RTL simulation |
-| reset four-state check | no unknown control output | passes | tests/reset_x, 07673d5 | met in RTL simulation |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff-7, 07673d5 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-7, 07673d5 | met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring); shift simulation through every chain of the final netlist passes | tests/scan_shift on route-r8, 9ee3636 | met |
-| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | signoff-7 on route-r8, 9ee3636 | met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | signoff-7 on route-r8, 9ee3636 | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | make views; views check passes | scripts/check_views.py on route-r8, 9ee3636 | met |
-| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing pending | signoff-8 on route-r8, 9ee3636 | met |
+| compared bits per clk_rx cycle | 384 | 384 | bench workload, signoff-10 | met |
+| size | about 50,000 cells | 50,047 logic cells (54,900 with buffers and ties) | synthesis of route-r10 | met |
+| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the whole bench passes at 3 and 4 (24 of 24 runs) | `make bench-records` at a881cf2 (CI) | met |
+| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | signoff-10 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +17.0 / +88.5 / +123.5 ps | signoff-10 | met |
+| hold, func, SS / TT / FF | slack >= 0 | +12.8 / +10.4 / +6.0 ps | signoff-10 | met |
+| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +15.8 / +8.3 / +2.1 ps (SS / TT / FF) | signoff-10 | met |
+| setup and hold, capture | slack >= 0 | setup +17.0 ps, hold +12.8 / +10.4 / +6.0 ps (SS / TT / FF) | signoff-10 | met |
+| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | signoff-10 | met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | scripts/check_clocks.tcl in route-r10 | met |
+| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | scripts/check_clocks.tcl in route-r10 | met |
+| starting utilization over the L | 53% | 52.99% | placement of route-r10 | met |
+| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r10 | met |
+| SLVT share | at most 28% of cells | 4.01% | scripts/check_cells.tcl in route-r10 | met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um; M8/M9 supply straps end 0.53 um from the edges | views check in route-r10 | met for cells and pins, straps open (below) |
+| signal layers | M1 to M7 | routing check passes, 0 router violations | signoff-10 | met |
+| static IR drop | 3% per rail at SS | 2.22% (14.0 mV) at the bump landing points | signoff-10 | met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); final netlist with SDF at SS and FF: passes (696 triggers, 1,135 tree leaves) | tests/occ_check, `make occ-check-final` in route-r10 | met |
+| reset four-state check | no unknown control output | passes | tests/reset_x in route-r10 | met in RTL simulation |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff-10 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | signoff-10 | met |
+| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the final netlist | `make scan-shift-final` in route-r10 | met |
+| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | signoff-10 | met |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | signoff-10 | met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | `make views`; views check passes | `make check-views` in route-r10 | met |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-10); SIGNOFF PASS with `--release`, 30 checks (route-r11) | signoff-10, route-r11 | met |
 
 ## Closed and open
 
-Closed: every check of the sign-off run on route-r8 (func, shift and capture at SS, TT and FF, crossings,
-IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence, coverage, mutants and the
-planted faults of the own checks), and the own scripts: clock insertion and skew, floorplan and region
-density, SLVT share, scan shift on the final netlist, the OCC check, the four-state reset check, the power
-sources check and the views check.
+Closed: every check of the release sign-off run on route-r11 (func, shift and capture at SS, TT and FF,
+crossings, IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence, coverage, mutants, the
+die-area goal and the planted faults of the own checks), and every own script in the same `make signoff`:
+clock insertion and skew, floorplan and region density, SLVT share, scan shift on the final netlist, the
+OCC check in RTL and on the final netlist, the four-state reset check, the shift proof, the timestamp carry
+bench, the bench at RECORDS_PER_CYCLE 3 and 4, the power sources check and the views check.
 
-The last changes that the runs called for are recorded in runs/06 to runs/08. The RTL changed once (the
-output valid gates), the shift trees are balanced by a chain ahead of the ring clock mux, hold is repaired
-in the test modes after the tree and by the ECO stage on the extracted layout, and rx_data is bounded as an
-asynchronous input in shift.
+Both fast trees read within 10 ps of 350 ps at SS on the extracted layout (354.5 ps on clk_rx and
+344.1 ps on clk_sys, where route-r8 read 338.1 and 365.9), since each root chain now aims from its own
+tree's extraction ratio (runs/09). An ECO that routes only the changed nets was
+tried and dropped (runs/09): it stalled at 16 shorts against unchanged wires, so the ECO stage still routes
+every signal net again.
 
-Open: `make signoff` from a clean checkout, which rebuilds every stage and runs the same checks.
+Open:
+
+- The M8 and M9 supply straps end 0.53 um from the notch edges, inside the 4 um keep-out that holds no cells
+  and no signal pins. The grid takes its pins out to the die outline. Pulling them back needs a new power
+  grid and placement, and whether the chip accepts them is open (integration notes, Notch).
+- A slip sent in the same cycle as a lane map write goes to the lane's new source (design review, Open
+  finding). The specification does not rule on it, the RTL is frozen, and the bench avoids the case.
 
 Weaknesses:
 
-- `make signoff` has not run as one command from a clean checkout. The stages of route-r8 were built by
-  make in one checkout as their inputs changed: synthesis to the power grid at commits whose inputs for
-  those stages are unchanged since, placement to routing at fb27263, the ECO and final stages at 9ee3636.
-- The LEF abstract can't describe the L, so the notch is obstructed on every layer, and the Liberty views
-  cover func mode only.
-- The ECO stage routes every signal net again (about 25 minutes), because routing only the changed nets
-  failed on this database (runs/08).
-- Shift hold at FF is +3.2 ps, and func hold at FF +5.6 ps, on typical-only RAM views.
-- Equivalence rests on random cycles for 12 merge register bits, and two mutants survive (the timestamp's
-  bit-36 carry and one seed restart window).
+- Hold margins are thin at FF: +2.1 ps in shift and +6.0 ps in func and capture. The worst endpoints
+  start at scan_in and rx_data ports, so they rest on the port budgets. No RAM pin is among the ten worst
+  of any mode, but every path rests on the RAMs' typical-only views (runs/10).
+- The ECO stage routes every signal net again, about 25 minutes of a run.
+- Survivor 16 of sign-off's mutants (the timestamp's carry into bit 36) is caught only by `make
+  bench-carry`, which presets the counter by a force in a wrapper, because sign-off's bench may not reach
+  inside the design and no run from reset reaches 2^36 cycles. Sign-off still lists it.
+- Equivalence rests on random cycles for 12 merge register bits.
+- The gate-level OCC check simulates a cut of the netlist (both OCCs, their fan-in and the whole rx and sys
+  trees, 1,406 cells) with ideal input clocks and no timing checks. Icarus cannot read the SDF's COND arcs,
+  so the unconditional arc of each stands in. The tree's rise and fall delays differ, so a functional
+  pulse at a leaf is not half a period (clk_sys low phase 465 ps at SS), and each capture pulse is held to
+  its leaf's own functional phases.
+- The scan shift simulation has no timing, and a zero-delay race can only make it fail, never pass.
+- In shift, an ASAP7 clock gate whose SE is held at 1 passes no edge in OpenROAD's timer, so the flow's own
+  shift sessions and clock check see no clock at 1,492 sinks behind the functional gates. Sign-off times
+  them. The shift Liberty models put the scan_en value on its loads instead of the port to get around it.
+- The LEF abstract can state only the bounding box, so it obstructs the notch on every layer. The DEF and
+  the GDS carry the L.
 
-The scan shift simulation models the scan flops and the clock gates itself, because Verilator updates the
-kit's models at the clock edge in an order that broke shifting behind a clock gate. The block is flat, so a
-flat timing run across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no
-clock-tree slew script applies; sign-off's clock slew figure is 17.9 ps.
+The block is flat, so a flat timing run across a hierarchy does not apply. The SDC sets no clock-path
+transition limit, so no clock-tree slew script applies; sign-off's clock slew figure is 18.0 ps.
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
-with read_slang, OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
+with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. `build/` is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, own checks, synthesis, placement, floorplan check, early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, own checks, synthesis, placement, floorplan check, early sign-off, scan shift on the placed netlist |
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
-| `make views` | LEF, Liberty per corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
+| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check; passes only on SIGNOFF PASS (`SIGNOFF_ARGS=--release` passes options to the run; `--record` needs a run of its own) |
+| `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
+| `make check-views` | checks every view against the RTL ports and the final database |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
-| `make scan-shift-final` | shifts a pattern through every chain of the final netlist |
+| `make scan-shift-final` | shifts a pattern through every chain of the final netlist (Icarus, kit models) |
+| `make occ-check-final` | the OCC check on the final netlist with SDF at SS and FF |
+| `make bench-records` | the whole top-level bench at RECORDS_PER_CYCLE 3 and 4 |
+| `make bench-carry` | the timestamp's carry into bit 36, from a preset count |
+| `make doc-tables RUN=name` | the scan chain and clock tables of the integration notes, from the final database and the clock check |
+| `make layout-picture` | the picture of the final routed layout |
 | `make power-sources` | writes the bump landing points of the final layout to `signoff/power_sources.toml` |
-| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check; passes only on SIGNOFF PASS |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
 
-Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`),
-since results repeat exactly only at one count.
+Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`)
+and is part of every stage's input hash, since results repeat exactly only at one count.
 
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, registers, records, ring protocol, resets and test modes
 - [doc/plan.rst](doc/plan.rst): units, pipeline, floorplan, clocking and budgets
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes, supplies and bump array, and the views
+- [doc/integration.rst](doc/integration.rst): integration notes, supplies and bump array, pins, clocks,
+  scan chains, views and the notch
+- [runs/runs.rst](runs/runs.rst): every run, with a record of each that decided something
