@@ -74,6 +74,7 @@ endif
 # Clock tree, routing and the final views come from the back-end fragment.
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
+include flow/notch_eco.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
@@ -94,7 +95,7 @@ early: $(PLACED)
 ci:
 	scripts/ci.sh
 
-# The final session writes the GDS beside the final database. Every check
-# runs to the end, and the target fails if any of them failed.
-signoff: $(FINAL_DB)
+# Sign-off judges the notch ECO's database and GDS. Every check runs to the
+# end, and the target fails if any of them failed.
+signoff: $(NOTCH_DB)
 	scripts/signoff.sh

@@ -56,11 +56,11 @@ scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift/run.sh
 
 # POWER SOURCES
-# signoff feeds each rail at the bump landing points on the final M9 straps.
-# The committed file must match what the final database gives.
+# signoff feeds each rail at the bump landing points on the M9 straps of the
+# notch ECO's database. The committed file must match what that database gives.
 POWER_SOURCES       := signoff/power_sources.toml
 POWER_SOURCES_FRESH := $(BUILD)/power_sources/power_sources.toml
-POWER_SOURCES_DB    := $(BUILD)/final/$(DESIGN).odb
+POWER_SOURCES_DB    := $(BUILD)/notch_eco/$(DESIGN).odb
 
 .PHONY: power-sources check-power-sources
 

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Each view is written by flow/views.tcl in an OpenROAD session of its own,
-# from the final database and its SPEF. VIEWS_FROM and VIEWS_DIR can point
-# elsewhere for a copy of the final stage.
-VIEWS_FROM ?= $(BUILD)/final
+# from the notch ECO's database and its SPEF. VIEWS_FROM and VIEWS_DIR can
+# point elsewhere for a copy of that stage.
+VIEWS_FROM ?= $(BUILD)/notch_eco
 VIEWS_DIR  ?= $(BUILD)/views
 
 # The final stage's files are plain prerequisites here. Their absolute names

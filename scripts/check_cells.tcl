@@ -4,7 +4,7 @@ source [file join $root flow setup.tcl]
 if {[info exists ::env(CELL_DB)]} {
   set database [file normalize $::env(CELL_DB)]
 } else {
-  set database [file join $::dir(final) $::design.odb]
+  set database [file join $::build notch_eco $::design.odb]
 }
 
 # LIMITS

@@ -5,7 +5,7 @@ cd $root
 if {[info exists ::env(CLOCK_DB)]} {
   set database [file normalize $::env(CLOCK_DB)]
 } else {
-  set database [file join $::dir(final) $::design.odb]
+  set database [file join $::build notch_eco $::design.odb]
 }
 if {![file exists $database]} {
   puts "CLOCK CHECK FAIL: $database is missing"

@@ -4,7 +4,7 @@ source [file join $root flow setup.tcl]
 if {[info exists ::env(LAYOUT_DB)]} {
   set database [file normalize $::env(LAYOUT_DB)]
 } else {
-  set database [file join $::dir(final) $::design.odb]
+  set database [file join $::build notch_eco $::design.odb]
 }
 if {![file exists $database]} {
   puts "LAYOUT BOXES FAIL: $database is missing"

@@ -1,15 +1,15 @@
-# OCC CHECK ON THE FINAL NETLIST
-# The netlist and the SDF of each corner are written from the final database
+# OCC CHECK ON THE HAND-OFF NETLIST
+# The netlist and the SDF of each corner are written from the notch ECO database
 # into OCC_GATE_DIR, and tests/occ_gate/run.sh simulates the clock
 # controllers cut out of that netlist at SS and FF.
 OCC_GATE_DIR     ?= $(BUILD)/occ_gate
 OCC_GATE_CORNERS := SS FF
 
 # The database and its SPEF are named by their absolute paths, which no rule
-# of the flow makes, so this check takes the final stage as it stands and
+# of the flow makes, so this check takes that stage as it stands and
 # never starts a layout stage.
-OCC_GATE_DB   := $(abspath $(FINAL_DB))
-OCC_GATE_SPEF := $(abspath $(FINAL_DB:.odb=.spef))
+OCC_GATE_DB   := $(abspath $(NOTCH_DB))
+OCC_GATE_SPEF := $(abspath $(NOTCH_DB:.odb=.spef))
 
 OCC_GATE_NETLIST := $(OCC_GATE_DIR)/$(DESIGN).v
 OCC_GATE_SDF     := $(foreach corner,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(DESIGN)_$(corner).sdf)
