@@ -78,6 +78,7 @@ include flow/notch_eco.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
+include flow/phases.mk
 endif
 
 # Test targets that stand beside the flow

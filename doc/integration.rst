@@ -46,7 +46,11 @@ on the chip follow the rule, so their origins stand a whole number of 50 um step
      - 8
    * - VSS
      - (50i, 50j)
-     - 15, of which 8 have part of the pad outside the outline
+     - 14 that land, of which 7 have part of the pad outside the outline
+
+The VSS bump at (150, 100) stands over the notch and lands on no strap, since the notch ECO cut the
+straps under it back to the keep-out. The bumps at (100, 100) and (100, 150) lose the VSS strap that ran
+beside the notch edge and land on two straps each.
 
 The M9 landing points under these pads are the feed points of the block's static drop analysis, and the
 block's own drop from them is held to 3% of 0.63 V (18.9 mV) per rail at SS. The chip grid's drop up to
@@ -170,6 +174,22 @@ earliest to its latest sink. At SS the last column gives the distance of the clk
 the 350 ps above.
 
 .. include:: generated/clock_trees.rst
+
+The lanes capture rx_data on both edges of clk_rx, so the chip team also needs each tree's duty cycle at its
+leaves. The tables below give the mean rise and fall arrivals over the leaves in func mode on the final
+layout of run |phases_run|, the high and low phase that result for a clock that enters with a 50% duty
+cycle, and the rise and fall along the clock path of the worst setup endpoint, u_lane[0].u_capture/half_b[7]
+(from rx_data_0[7]).
+
+.. include:: generated/clock_phases.rst
+
+The buffers of the trees fall more slowly than they rise, so the fall edge reaches the rx leaves 19.9 ps
+after the rise at SS (a 52.2% high phase) and 6.4 ps after it at FF. The clk_sys tree is the same at SS
+(32.3 ps, 53.2%). Along the path above the gap grows from about 2 ps after the OCC gate to 20 ps at the
+register, a little at every stage. A full-clock report of that path seems to show about 60 ps between the
+fall and the rise, but that compares the late fall of the launch with the early rise of the capture, so
+it holds the 5% derates of both as well. The numbers here are measurements only, and the tree is as it
+was in release 1.0.
 
 Test
 ----
@@ -314,26 +334,23 @@ every layer, because the kit's technology LEF has no overlap layer.
 The chip floorplan places the PLL in the notch, overlapping the LEF rectangle there, and takes the block's
 outline from the DEF or the GDS for overlap and spacing checks. No shape of the block lies in the notch.
 
-A 4 um keep-out runs along both notch edges, because of the PLL's supply noise. It holds no cells and no
-signal pins, but the wiring is not kept out of it. The nearest shapes in the final database of run route-r8
-and its GDS are:
+A 4 um keep-out runs along both notch edges, because of the PLL's supply noise. It holds no cells, no pins
+of any net and no supply wiring. In release 1.0 the power grid still took its M8 and M9 straps and the VDD
+and VSS pins to 0.53 um of the edges. Release 1.1 cuts every supply shape back to 4 um from both edges by a
+metal-only ECO on the final database (the notch ECO stage), so the supply pins and straps now end on the
+keep-out's boundary. The chip grid must therefore land no VDD or VSS via within 4 um of the notch. The
+landing points in the bump array above are those of the cut grid.
 
-.. list-table::
-   :header-rows: 1
+The nearest shapes of each kind and the signal wiring inside the strip are:
 
-   * - shapes
-     - nearest to the notch edges
-   * - cells
-     - 4.05 um
-   * - signal pins
-     - 6.25 um (axis_tready on M4)
-   * - VDD and VSS pins, the M8 and M9 straps
-     - 0.53 um, with 48 strap shapes inside the keep-out
-   * - routing on M2 to M4
-     - 0.07 um
+.. include:: generated/notch.rst
 
-``make check-views`` measures the cells and the signal pins against the 4 um, and fails on a supply strap that
-reaches a notch edge. The M8 and M9 straps end 0.53 um short of the edges, inside the keep-out, because the
-grid takes its pins out to the die outline. They switch nothing, but they bring the block's supply mesh
-within 4 um of the PLL, and whether the chip accepts that is an open point. Pulling them back means a new
-power grid and a new placement.
+The requirements keep cells and pins out of the strip but not signal wiring, the kit's deck passes it, and
+the chip plan states no spacing from the PLL's own wiring, so the signal wires stay where the router put
+them. Most of their length is M2 and M3 running along the horizontal notch edge. One clk_rx leaf net crosses
+the strip on M6 for 0.5 um, 3.8 um from the edge. If the PLL needs a wiring keep-out as well, it must be
+given as a routing blockage before the block is routed again.
+
+``make check-views`` fails on a pin shape of any net or a supply shape of any layer that lies closer than
+4 um to a notch edge, in the database, the LEF and the DEF, and on a cell there. ``make notch-table``
+writes the table above from the ECO's database.

@@ -495,6 +495,13 @@ Rails run on M1 and M2 and a mesh on M5 and M6 covers the whole L. M5 straps cro
 pins. The block's supply pins (VDD, VSS) are M8 and M9 straps where the chip grid lands, and signals stay
 on M1 to M7. The feed points are the chip grid's landing points.
 
+The grid generator takes every strap and the supply pins out to the core or die edge, so in release 1.0 the
+M8 and M9 straps ran to 0.53 um of the notch edges. Release 1.1 cuts them back by a metal-only ECO on the
+final database (the notch ECO stage), which shortens every supply wire, via and pin box to 4 um from both
+notch edges and changes nothing else. The next full build of the block, a derivative or a new outline, must
+fold that cut into the grid itself, with the straps and rails ending 4 um short of the notch in the grid
+script, so that the ECO stage is no longer needed.
+
 Static drop is at most 3% of 0.63 V, which is 18.9 mV per rail at SS. The current is::
 
     I = (P_logic + 8 x 3 mW + 4 x 5 mW) / 0.63 V = (P_logic + 44 mW) / 0.63 V

@@ -27,3 +27,23 @@ doc-tables:
 	  || { tail -25 $(DOC_WORK)/scan_chain_table.log; false; }
 	python3 scripts/integration_tables.py --run $(RUN) --chains $(DOC_WORK)/scan_chains.txt \
 	  --clock-log $(CLOCK_LOG) --out $(DOC_TABLES)
+
+# NOTCH TABLE
+# Distances to the notch edges in the notch ECO's database. The database is
+# tested as a plain file for the same reason as above, and the shapes are
+# dumped by the views check's own script. NOTCH_TABLE_OUT can send a trial
+# table elsewhere.
+NOTCH_DB        ?= $(BUILD)/notch_eco/$(DESIGN).odb
+NOTCH_TABLE_OUT ?= $(DOC_TABLES)/notch.rst
+
+.PHONY: notch-table
+
+notch-table:
+	@test -n "$(RUN)" || { echo "RUN must name the run the table comes from, as in RUN=route-r8" >&2; false; }
+	@test -f $(NOTCH_DB) || { echo "$(NOTCH_DB) is missing" >&2; false; }
+	@mkdir -p $(DOC_WORK)
+	@echo "$(OPENROAD) scripts/views_database.tcl > $(DOC_WORK)/notch_shapes.log"
+	@VIEWS_DB=$(NOTCH_DB) FACTS=$(DOC_WORK)/notch_shapes.txt $(OPENROAD) -no_init -exit scripts/views_database.tcl \
+	  > $(DOC_WORK)/notch_shapes.log 2>&1 \
+	  || { tail -20 $(DOC_WORK)/notch_shapes.log; false; }
+	python3 scripts/notch_table.py --run $(RUN) --facts $(DOC_WORK)/notch_shapes.txt --out $(NOTCH_TABLE_OUT)

@@ -24,3 +24,18 @@ layout-picture:
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd boxes=$(PICTURE_BOXES) -rd image=$(PICTURE)
 	@test -s $(PICTURE) || { echo "$(PICTURE) was not written" >&2; false; }
 	@echo "Picture written to $(PICTURE)"
+
+# NOTCH CORNER
+# The upper supply layers and the outline around the notch's inner corner,
+# drawn from the GDS of a stage (NOTCH_STAGE, notch_eco or final).
+NOTCH_STAGE   ?= notch_eco
+NOTCH_PICTURE ?= $(BUILD)/$(NOTCH_STAGE)/$(DESIGN)_notch.png
+
+.PHONY: notch-picture
+
+notch-picture:
+	@test -f $(BUILD)/$(NOTCH_STAGE)/$(DESIGN).gds || { echo "$(BUILD)/$(NOTCH_STAGE)/$(DESIGN).gds is missing" >&2; false; }
+	@rm -f $(NOTCH_PICTURE)
+	$(KLAYOUT) -zz -r scripts/notch_picture.py -rd gds=$(BUILD)/$(NOTCH_STAGE)/$(DESIGN).gds -rd image=$(NOTCH_PICTURE) \
+	  -rd x0=92 -rd y0=80 -rd x1=124 -rd y1=112
+	@test -s $(NOTCH_PICTURE) || { echo "$(NOTCH_PICTURE) was not written" >&2; false; }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import re
 import sys
 from pathlib import Path
@@ -23,6 +24,7 @@ COMPARED_ARC = {  # mode: (output, clock) compared across corners
 }
 SIGNAL_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}}
 SUPPLY_LAYERS = {"M8", "M9"}
+SUPPLY_USES = ("POWER", "GROUND")
 NOTCH_FRACTION = (104.0 / 160.0, 92.4 / 154.0)  # first cut
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 PORT_LOAD_FF = 4.0
@@ -188,6 +190,13 @@ def check_lef(path, top, ports, database):
         layers = {layer for layer, _ in pin["shapes"]}
         if not SUPPLY_LAYERS <= layers:
             fail(f"lef: {name} has shapes on {sorted(layers)}, not on both of {sorted(SUPPLY_LAYERS)}")
+
+    # Notch keep-out
+    units = database["units"]
+    notch = tuple(round(value * units) for value in (notch_box or database["notch"]))
+    shapes = [((pin_group(name, pin["use"]), None), f"{name} on {layer}", tuple(round(value * units) for value in rect))
+              for name, pin in pins.items() for layer, rect in pin["shapes"]]
+    report_notch("lef", notch_classes(shapes, notch, units), units)
 
 
 # LIBERTY
@@ -406,34 +415,59 @@ def sdc_budgets(path):
 
 
 # DATABASE
+def database_record(words):
+    # One shape of the dump as (kind, fields, box)
+    kind = words[0] if words else None
+    width = {"pin": 5, "inst": 3, "supply": 4, "via": 7, "wire": 4}.get(kind)
+    if width is None or len(words) != width + 4:
+        return None
+    return kind, tuple(words[1:width]), tuple(int(value) for value in words[width:])
+
+
 def read_database(path):
+    source = None
     units = None
     outline = None
-    pins = []
-    instances = []
+    records = {"pin": [], "inst": [], "supply": [], "via": [], "wire": []}
+    nearest = []
+    ended = False
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if words[0] == "units":
+        if ended or not words:
+            raise ValueError(f"{path}: unparsed line: {line}")
+        record = database_record(words[1:] if words[0] == "nearest" else words)
+        if words[0] == "database" and len(words) == 2:
+            source = words[1]
+        elif words[0] == "units":
             units = int(words[1])
         elif words[0] == "die":
             outline = [int(value) for value in words[1:]]
-        elif words[0] == "pin":
-            name, direction, use, layer = words[1:5]
-            pins.append((name, direction.lower(), use, layer, tuple(int(value) for value in words[5:9])))
-        elif words[0] == "inst":
-            instances.append((words[1], words[2], tuple(int(value) for value in words[3:7])))
+        elif words[0] == "end" and len(words) == 1:
+            ended = True
+        elif record and words[0] == "nearest":
+            nearest.append(record)
+        elif record:
+            kind, fields, box = record
+            records[kind].append((fields, box))
         else:
             raise ValueError(f"{path}: unparsed line: {line}")
-    if units is None or outline is None or not pins or not instances:
-        raise ValueError(f"{path} lacks the units, the outline, the pins or the instances")
+    if source is None or units is None or outline is None or not records["pin"] or not records["inst"]:
+        raise ValueError(f"{path} lacks the database, the units, the outline, the pins or the instances")
+    if not ended:
+        raise ValueError(f"{path} ends early")
+    pins = [(name, direction.lower(), use, layer, box) for (name, direction, use, layer), box in records["pin"]]
+    instances = [(name, master, box) for (name, master), box in records["inst"]]
     points = list(zip(outline[0::2], outline[1::2]))
     return {
+        "source": source,
         "units": units,
         "points": points,
         "notch": l_notch(points, "database outline"),
         "box": bounding_box(points),
         "pins": pins,
         "instances": instances,
+        "records": records,
+        "nearest": nearest,
     }
 
 
@@ -461,13 +495,62 @@ def in_microns(database):
     units = database["units"]
     scaled = {key: tuple(value / units for value in database[key]) for key in ("notch", "box")}
     scaled["points"] = [(x / units, y / units) for x, y in database["points"]]
+    scaled["units"] = units
     return scaled
 
 
-def notch_distance(box, notch):
-    # Distance to the notch along x or y, whichever is larger, so that a
-    # positive value is the width of the strip between the box and the notch.
-    return max(notch[0] - box[2], notch[1] - box[3])
+# NOTCH DISTANCE
+# The distance of a shape to the notch is the Euclidean distance between the
+# two rectangles. It is kept squared, in database units, so that the keep-out
+# compares exactly.
+def notch_gap(box, notch):
+    dx = max(notch[0] - box[2], box[0] - notch[2], 0)
+    dy = max(notch[1] - box[3], box[1] - notch[3], 0)
+    return dx * dx + dy * dy
+
+
+def gap_um(gap, units):
+    return math.sqrt(gap) / units
+
+
+def box_um(box, units):
+    return "(" + " ".join(f"{value / units:.3f}" for value in box) + ")"
+
+
+def layer_order(layer):
+    match = re.fullmatch(r"([A-Za-z]+)(\d+)", layer or "")
+    return (int(match.group(2)), match.group(1)) if match else (99, layer or "")
+
+
+def notch_classes(shapes, notch, units):
+    # shapes: (class, description, box). Returns class: [count within the
+    # keep-out, nearest gap, its description, its box].
+    keep_out = round(KEEP_OUT_UM * units) ** 2
+    classes = {}
+    for name, description, box in shapes:
+        gap = notch_gap(box, notch)
+        found = classes.setdefault(name, [0, None, None, None])
+        if gap < keep_out:
+            found[0] += 1
+        if found[1] is None or (gap, description, box) < tuple(found[1:]):
+            found[1:] = [gap, description, box]
+    return classes
+
+
+def report_notch(prefix, classes, units):
+    # Classes are (group, layer). Signal wiring may run in the keep-out, so its
+    # figures are printed only.
+    for group, layer in sorted(classes, key=lambda item: (item[0], layer_order(item[1]))):
+        count, gap, description, box = classes[(group, layer)]
+        label = f"{group} shapes" + (f" on {layer}" if layer else "")
+        nearest = f"{description} {box_um(box, units)} at {gap_um(gap, units):.3f} um"
+        print(f"{prefix}: {label}, nearest {nearest}, {count} within {KEEP_OUT_UM:g} um")
+        if count and group != "signal wire":
+            fail(f"{prefix}: {count} {label} lie within {KEEP_OUT_UM:g} um of the notch, nearest {nearest}")
+
+
+def pin_group(name, use):
+    return f"{name} pin" if use in SUPPLY_USES else "signal pin"
 
 
 def pin_side(box, die_box):
@@ -575,43 +658,298 @@ def check_pins(path, ports, database, order, budgets):
 
 
 # DEF
-def check_def(path, ports, database):
+# Pin shapes are placed by the port's orientation, as (x, y) of a shape's
+# corner relative to the port's origin.
+DEF_ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (y, x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (-y, -x),
+}
+DEF_NET_VALUES = {"USE", "SOURCE", "WEIGHT", "VOLTAGE", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP"}
+VIA_RULE_VALUES = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2,
+                   "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}
+
+
+def read_def(path):
+    # Header, and the VIAS, PINS and SPECIALNETS sections as statements of
+    # tokens. The file is read no further than the end of SPECIALNETS.
     units = None
     outline = None
-    names = []
-    inside_pins = False
+    sections = {}
+    current = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "UNITS":
+            if current:
+                if words[:2] == ["END", current]:
+                    current = None
+                    if "SPECIALNETS" in sections:
+                        break
+                else:
+                    sections[current].append(line)
+            elif words[0] == "UNITS":
                 units = int(words[3])
             elif words[0] == "DIEAREA":
                 outline = [tuple(int(value) for value in point.split())
                            for point in re.findall(r"\(\s*(-?\d+\s+-?\d+)\s*\)", line)]
-            elif words[0] == "PINS":
-                inside_pins = True
-            elif words[:2] == ["END", "PINS"]:
-                break
-            elif inside_pins and words[0] == "-":
-                names.append(words[1])
+            elif words[0] in ("VIAS", "PINS", "SPECIALNETS"):
+                current = words[0]
+                sections[current] = []
+    statements = {}
+    for name, lines in sections.items():
+        text = " ".join(lines).replace("(", " ( ").replace(")", " ) ")
+        statements[name] = [words for words in (part.split() for part in text.split(";")) if words]
+        for words in statements[name]:
+            if words[0] != "-" or len(words) < 2:
+                raise ValueError(f"{path.name}: unparsed {name} statement: {' '.join(words[:12])}")
+    return units, outline, statements
+
+
+def def_point(words, position, previous):
+    # ( x y [extension] ), where * repeats the previous coordinate
+    if words[position] != "(":
+        raise ValueError(f"expected a point at {' '.join(words[position:position + 6])}")
+    end = words.index(")", position)
+    values = words[position + 1:end]
+    if len(values) not in (2, 3):
+        raise ValueError(f"unparsed point {' '.join(words[position:end + 1])}")
+    x = previous[0] if values[0] == "*" else int(values[0])
+    y = previous[1] if values[1] == "*" else int(values[1])
+    extension = int(values[2]) if len(values) == 3 else 0
+    return (x, y, extension), end + 1
+
+
+def box_of(rects):
+    return (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+            max(rect[2] for rect in rects), max(rect[3] for rect in rects))
+
+
+def def_via(words):
+    # name: (bottom, cut, top, box about the via's origin)
+    rects = []
+    rule = {}
+    position = 2
+    while position < len(words):
+        if words[position] != "+":
+            raise ValueError(f"unparsed via {words[1]} at {' '.join(words[position:position + 6])}")
+        keyword = words[position + 1]
+        position += 2
+        if keyword == "RECT":
+            layer = words[position]
+            position += 1
+            if words[position] == "+" and words[position + 1] == "MASK":
+                position += 3
+            first, position = def_point(words, position, (0, 0))
+            second, position = def_point(words, position, (0, 0))
+            rects.append((layer, (min(first[0], second[0]), min(first[1], second[1]),
+                                  max(first[0], second[0]), max(first[1], second[1]))))
+        elif keyword in VIA_RULE_VALUES:
+            rule[keyword] = words[position:position + VIA_RULE_VALUES[keyword]]
+            position += VIA_RULE_VALUES[keyword]
+        else:
+            raise ValueError(f"unparsed via {words[1]} at + {keyword}")
+    if rule:
+        cut_width, cut_height = (int(value) for value in rule["CUTSIZE"])
+        space_x, space_y = (int(value) for value in rule["CUTSPACING"])
+        rows, columns = (int(value) for value in rule["ROWCOL"])
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in rule["ENCLOSURE"])
+        origin_x, origin_y = (int(value) for value in rule.get("ORIGIN", (0, 0)))
+        offsets = [int(value) for value in rule.get("OFFSET", (0, 0, 0, 0))]
+        half_x = (columns * cut_width + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_height + (rows - 1) * space_y) / 2
+        bottom, cut, top = rule["LAYERS"]
+        rects = [(cut, (-half_x, -half_y, half_x, half_y)),
+                 (bottom, (offsets[0] - half_x - bottom_x, offsets[1] - half_y - bottom_y,
+                           offsets[0] + half_x + bottom_x, offsets[1] + half_y + bottom_y)),
+                 (top, (offsets[2] - half_x - top_x, offsets[3] - half_y - top_y,
+                        offsets[2] + half_x + top_x, offsets[3] + half_y + top_y))]
+        box = box_of([rect for _, rect in rects])
+        box = (math.floor(box[0] + origin_x), math.floor(box[1] + origin_y),
+               math.ceil(box[2] + origin_x), math.ceil(box[3] + origin_y))
+        return bottom, cut, top, box
+    metals = sorted({layer for layer, _ in rects if layer in ROUTING_LAYERS}, key=layer_order)
+    cuts = {layer for layer, _ in rects if layer not in ROUTING_LAYERS}
+    if len(metals) != 2 or len(cuts) != 1:
+        raise ValueError(f"via {words[1]} has layers {sorted({layer for layer, _ in rects})}")
+    return metals[0], cuts.pop(), metals[1], box_of([rect for _, rect in rects])
+
+
+def placed_via(via, x, y, columns=1, rows=1, step=(0, 0)):
+    bottom, cut, top, box = via
+    return (x + box[0], y + box[1], x + box[2] + (columns - 1) * step[0], y + box[3] + (rows - 1) * step[1])
+
+
+def def_pins(statements, vias):
+    # (name, use, layer, box) of every pin shape, placed
+    shapes = []
+    for words in statements:
+        name = words[1]
+        use = "SIGNAL"
+        ports = [[[], None]]
+        position = 2
+        while position < len(words):
+            if words[position] != "+":
+                raise ValueError(f"unparsed pin {name} at {' '.join(words[position:position + 6])}")
+            keyword = words[position + 1]
+            position += 2
+            if keyword in ("NET", "DIRECTION"):
+                position += 1
+            elif keyword == "USE":
+                use = words[position]
+                position += 1
+            elif keyword == "SPECIAL":
+                pass
+            elif keyword == "PORT":
+                if ports[-1][0] or ports[-1][1]:
+                    ports.append([[], None])
+            elif keyword == "LAYER":
+                layer = words[position]
+                position += 1
+                while words[position] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    position += 2
+                first, position = def_point(words, position, (0, 0))
+                second, position = def_point(words, position, (0, 0))
+                ports[-1][0].append((layer, (first[0], first[1], second[0], second[1])))
+            elif keyword == "VIA":
+                via = vias.get(words[position])
+                if via is None:
+                    raise ValueError(f"pin {name} has via {words[position]}, which the VIAS section lacks")
+                point, position = def_point(words, position + 1, (0, 0))
+                ports[-1][0].append((via[1], placed_via(via, point[0], point[1])))
+            elif keyword in ("PLACED", "FIXED", "COVER"):
+                point, position = def_point(words, position, (0, 0))
+                if words[position] not in DEF_ORIENTATIONS:
+                    raise ValueError(f"pin {name} has orientation {words[position]}")
+                ports[-1][1] = (point[0], point[1], words[position])
+                position += 1
+            else:
+                raise ValueError(f"unparsed pin {name} at + {keyword}")
+        for port_shapes, placement in ports:
+            if port_shapes and placement is None:
+                raise ValueError(f"pin {name} has shapes but no placement")
+            for layer, (x0, y0, x1, y1) in port_shapes:
+                x, y, orientation = placement
+                turn = DEF_ORIENTATIONS[orientation]
+                corners = [turn(x0, y0), turn(x1, y1)]
+                shapes.append((name, use, layer, (x + min(cx for cx, _ in corners), y + min(cy for _, cy in corners),
+                                                  x + max(cx for cx, _ in corners), y + max(cy for _, cy in corners))))
+    return shapes
+
+
+def def_special_wiring(statements, vias):
+    # (net, description, layer, box) of every special wire and via. A wire
+    # ends flush with its last point unless the point gives an extension.
+    shapes = []
+    for words in statements:
+        net = words[1]
+        position = 2
+        while position < len(words) and words[position] == "(":
+            position = words.index(")", position) + 1
+        layer = None
+        while position < len(words):
+            token = words[position]
+            if token == "+" and words[position + 1] in DEF_NET_VALUES:
+                position += 3
+                continue
+            if token == "+" and words[position + 1] in ("ROUTED", "FIXED", "COVER") or token == "NEW":
+                position += 1 if token == "NEW" else 2
+                layer, width = words[position], int(words[position + 1])
+                position += 2
+                shape_type = "NONE"
+                while words[position] == "+":
+                    if words[position + 1] == "SHAPE":
+                        shape_type = words[position + 2]
+                    elif words[position + 1] != "MASK":
+                        raise ValueError(f"unparsed wire of {net} at + {words[position + 1]}")
+                    position += 3
+                previous = None
+                while position < len(words) and words[position] not in ("NEW", "+"):
+                    if words[position] == "(":
+                        point, position = def_point(words, position, previous or (0, 0))
+                        if previous is not None:
+                            if point[0] != previous[0] and point[1] != previous[1]:
+                                raise ValueError(f"{net} has a diagonal wire at {point[:2]}")
+                            horizontal = point[1] == previous[1]
+                            low, high = sorted([previous, point], key=lambda item: item[:2])
+                            half = width // 2
+                            if horizontal:
+                                box = (low[0] - low[2], low[1] - half, high[0] + high[2], low[1] - half + width)
+                            else:
+                                box = (low[0] - half, low[1] - low[2], low[0] - half + width, high[1] + high[2])
+                            shapes.append((net, f"{net} {shape_type}", layer, box))
+                        previous = point
+                        continue
+                    if words[position] == "MASK":
+                        position += 2
+                        continue
+                    via = vias.get(words[position])
+                    if via is None or previous is None:
+                        raise ValueError(f"{net} has via {words[position]}, which the VIAS section lacks")
+                    name = words[position]
+                    position += 1
+                    following = words[position:position + 1]
+                    if following and following[0] in DEF_ORIENTATIONS:
+                        position += 1
+                        following = words[position:position + 1]
+                    columns, rows, step = 1, 1, (0, 0)
+                    if following == ["DO"]:
+                        columns, rows = int(words[position + 1]), int(words[position + 3])
+                        step = (int(words[position + 5]), int(words[position + 6]))
+                        position += 7
+                    shapes.append((net, f"{net} {name}", via[1],
+                                   placed_via(via, previous[0], previous[1], columns, rows, step)))
+                    layer = via[2] if layer == via[0] else via[0]
+                continue
+            if token == "+" and words[position + 1] == "RECT":
+                layer = words[position + 2]
+                first, position = def_point(words, position + 3, (0, 0))
+                second, position = def_point(words, position, (0, 0))
+                shapes.append((net, f"{net} RECT", layer, (min(first[0], second[0]), min(first[1], second[1]),
+                                                         max(first[0], second[0]), max(first[1], second[1]))))
+                continue
+            raise ValueError(f"unparsed special wiring of {net} at {' '.join(words[position:position + 6])}")
+    return shapes
+
+
+def check_def(path, ports, database):
+    units, outline, statements = read_def(path)
     if units is None or outline is None:
         fail(f"{path.name}: no UNITS or DIEAREA")
         return
     print(f"def: {path.name}, DIEAREA {outline}")
     if units != database["units"]:
         fail(f"{path.name}: {units} units a micron, the database has {database['units']}")
+    notch = database["notch"]
     try:
-        l_notch(outline, f"{path.name} DIEAREA")
+        notch = l_notch(outline, f"{path.name} DIEAREA")
     except ValueError as error:
         fail(str(error))
     if set(outline) != set(database["points"]):
         fail(f"{path.name}: DIEAREA {outline} is not the database outline {database['points']}")
+    for name in ("PINS", "SPECIALNETS"):
+        if name not in statements:
+            raise ValueError(f"{path.name} has no {name} section")
+    names = [words[1] for words in statements["PINS"]]
     expected = set(ports) | {"VDD", "VSS"}
     if set(names) != expected or len(names) != len(expected):
         fail(f"{path.name}: {len(names)} pins, missing {sorted(expected - set(names))[:5]}, "
              f"extra {sorted(set(names) - expected)[:5]}")
+
+    # Notch keep-out
+    vias = {words[1]: def_via(words) for words in statements.get("VIAS", [])}
+    pins = def_pins(statements["PINS"], vias)
+    wiring = def_special_wiring(statements["SPECIALNETS"], vias)
+    print(f"def: {len(pins)} pin shapes, {len(wiring)} special wiring shapes, {len(vias)} vias")
+    shapes = [((pin_group(name, use), None), f"{name} on {layer}", box) for name, use, layer, box in pins]
+    shapes += [(("SPECIALNETS", layer), description, box) for net, description, layer, box in wiring]
+    report_notch(path.name, notch_classes(shapes, notch, units), units)
 
 
 # GDS
@@ -643,6 +981,7 @@ def check_gds(path, top, database):
     notch = in_microns(database)["notch"]
     scale = 1 / layout.dbu
     notch_box = kdb.Box(*(round(value * scale) for value in notch))
+    gds_notch = (notch_box.left, notch_box.bottom, notch_box.right, notch_box.top)
     strip_box = kdb.Box(round((notch[0] - KEEP_OUT_UM) * scale), round((notch[1] - KEEP_OUT_UM) * scale),
                         notch_box.right, notch_box.top)
     nearest = []
@@ -654,7 +993,7 @@ def check_gds(path, top, database):
         inside = region & kdb.Region(notch_box)
         if not inside.is_empty():
             fail(f"{path.name}: {inside.count()} shapes on layer {info} lie in the notch")
-        distances = [notch_distance((box.left / scale, box.bottom / scale, box.right / scale, box.top / scale), notch)
+        distances = [gap_um(notch_gap((box.left, box.bottom, box.right, box.top), gds_notch), scale)
                      for box in (shape.bbox() for shape in region.each())]
         if distances:
             nearest.append((min(distances), str(info)))
@@ -663,30 +1002,40 @@ def check_gds(path, top, database):
 
 
 # NOTCH CLEARANCE
+def database_shapes(database):
+    # Every shape of the dump as ((group, layer), description, box). The
+    # nearest shape of a class far from the notch is among the nearest
+    # records only.
+    shapes = {}
+    listed = [(kind, fields, box) for kind, items in database["records"].items() for fields, box in items]
+    for kind, fields, box in listed + database["nearest"]:
+        if (kind, fields, box) in shapes:
+            continue
+        if kind == "inst":
+            name, master = fields
+            shape = (("cell", None), f"{name} ({master})", box)
+        elif kind == "pin":
+            name, _, use, layer = fields
+            shape = ((pin_group(name, use), None), f"{name} on {layer}", box)
+        elif kind == "supply":
+            net, shape_type, layer = fields
+            shape = (("supply", layer), f"{net} {shape_type}", box)
+        elif kind == "via":
+            net, shape_type, via, bottom, cut, top = fields
+            shape = (("supply", cut), f"{net} {via}", box)
+        else:
+            net, wire_kind, layer = fields
+            shape = (("signal wire", layer), f"{net} {wire_kind}", box)
+        shapes[(kind, fields, box)] = shape
+    return list(shapes.values())
+
+
 def check_clearance(database):
+    missing = {"inst", "pin", "supply", "wire"} - {kind for kind, _, _ in database["nearest"]}
+    if missing:
+        raise ValueError(f"the database facts give no nearest {', '.join(sorted(missing))} shape")
     units = database["units"]
-    notch = in_microns(database)["notch"]
-    by_kind = {"cell": [], "signal pin": [], "supply pin": []}
-    for name, master, box in database["instances"]:
-        by_kind["cell"].append((notch_distance([value / units for value in box], notch), f"{name} ({master})"))
-    for name, direction, use, layer, box in database["pins"]:
-        kind = "supply pin" if use in ("POWER", "GROUND") else "signal pin"
-        by_kind[kind].append((notch_distance([value / units for value in box], notch), f"{name} on {layer}"))
-    # Cells and signal pins keep 4 um from the notch. The M8 and M9 supply
-    # straps run on toward the notch edges, so they fail only on the edge
-    # itself, and the shapes inside the strip are counted.
-    for kind, found in by_kind.items():
-        distance, name = min(found)
-        print(f"notch: nearest {kind} {name} at {distance:.3f} um")
-        close = [item for item in found if item[0] < KEEP_OUT_UM - 1e-9]
-        if kind == "supply pin":
-            if close:
-                print(f"notch: {len(close)} supply strap shapes end within {KEEP_OUT_UM:g} um of the notch")
-            if distance <= 0.0:
-                fail(f"notch: supply pin {name} reaches the notch edge")
-        elif close:
-            fail(f"notch: {len(close)} {kind} shapes lie within {KEEP_OUT_UM:g} um of the notch, "
-                 f"nearest {name} at {distance:.3f} um")
+    report_notch("notch", notch_classes(database_shapes(database), database["notch"], units), units)
 
 
 # MAIN

@@ -303,32 +303,219 @@ def clocks_rst(log, log_path, run):
     return "\n".join(lines)
 
 
+# CLOCK PHASES
+PHASE_CORNERS = ("SS", "FF")
+PHASE_TREE_FIELDS = ("tree", "clock", "period_ps", "leaves", "rise_ps", "fall_ps", "high_ps", "low_ps")
+PHASE_PATH_FIELDS = ("pin", "cell", "rise_ps", "fall_ps")
+PHASE_NOTES = ("database", "spef", "corner", "mode", "controller flops")
+# The table keeps two decimals, so a phase computed again from it may differ
+# by a rounding step from the one written.
+PHASE_TOLERANCE_PS = 0.011
+
+
+def read_phases(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read the clock phase table: {error}")
+
+    notes = {}
+    trees = {}
+    pins = []
+    path_ends = None
+    section = None
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        match = re.fullmatch(r"# (database|spef|corner|mode|controller flops) (\S+)", line)
+        if match and section is None:
+            if match.group(1) in notes:
+                raise InputError(f"{where}: a second '# {match.group(1)}' line")
+            notes[match.group(1)] = match.group(2)
+            continue
+        match = re.fullmatch(r"# path (\S+) (\S+)", line)
+        if match and section == "trees":
+            path_ends = match.groups()
+            section = "path header"
+            continue
+        fields = line.split("\t")
+        if section is None:
+            if tuple(fields) != PHASE_TREE_FIELDS:
+                raise InputError(f"{where}: expected the header {' '.join(PHASE_TREE_FIELDS)}: {line}")
+            section = "trees"
+            continue
+        if section == "path header":
+            if tuple(fields) != PHASE_PATH_FIELDS:
+                raise InputError(f"{where}: expected the header {' '.join(PHASE_PATH_FIELDS)}: {line}")
+            section = "path"
+            continue
+
+        if section == "trees":
+            if len(fields) != len(PHASE_TREE_FIELDS):
+                raise InputError(f"{where}: {len(fields)} fields, not {len(PHASE_TREE_FIELDS)}: {line}")
+            tree, clock = fields[:2]
+            try:
+                leaves = int(fields[3])
+                period, rise, fall, high, low = (float(fields[index]) for index in (2, 4, 5, 6, 7))
+            except ValueError:
+                raise InputError(f"{where}: a figure is not a number: {line}")
+            if tree not in TREES or tree in trees:
+                raise InputError(f"{where}: unknown or repeated tree {tree}")
+            if leaves < 1 or period <= 0:
+                raise InputError(f"{where}: no leaves or no period: {line}")
+            if abs(period / 2 + fall - rise - high) > PHASE_TOLERANCE_PS \
+                    or abs(period - high - low) > PHASE_TOLERANCE_PS:
+                raise InputError(f"{where}: the phases disagree with the period and the arrivals: {line}")
+            trees[tree] = {"clock": clock, "period": period, "leaves": leaves, "rise": rise, "fall": fall,
+                           "high": high, "low": low}
+            continue
+
+        if len(fields) != len(PHASE_PATH_FIELDS):
+            raise InputError(f"{where}: {len(fields)} fields, not {len(PHASE_PATH_FIELDS)}: {line}")
+        try:
+            rise, fall = float(fields[2]), float(fields[3])
+        except ValueError:
+            raise InputError(f"{where}: an arrival is not a number: {line}")
+        pins.append((fields[0], fields[1], rise, fall))
+
+    for name in PHASE_NOTES:
+        if name not in notes:
+            raise InputError(f"{path}: no '# {name}' line")
+    if notes["corner"] not in PHASE_CORNERS or notes["mode"] != "func":
+        raise InputError(f"{path}: corner {notes['corner']} in {notes['mode']}, not SS or FF in func")
+    for tree in TREES:
+        if tree not in trees:
+            raise InputError(f"{path}: no row for the {tree} tree")
+    if path_ends is None or section != "path":
+        raise InputError(f"{path}: no clock path, so the table is cut short")
+    if len(pins) < 3 or pins[0][1] != "port":
+        raise InputError(f"{path}: the clock path does not run from a port through a cell to a register")
+    return {"notes": notes, "trees": trees, "path": path_ends, "pins": pins}
+
+
+def gather_phases(paths):
+    tables = {}
+    for path in paths:
+        table = read_phases(path)
+        corner = table["notes"]["corner"]
+        if corner in tables:
+            raise InputError(f"{path}: a second table for {corner}")
+        table["file"] = path
+        tables[corner] = table
+    for corner in PHASE_CORNERS:
+        if corner not in tables:
+            raise InputError(f"no clock phase table for {corner}")
+
+    first, second = (tables[corner] for corner in PHASE_CORNERS)
+    for name in ("database", "spef", "controller flops"):
+        if first["notes"][name] != second["notes"][name]:
+            raise InputError(f"the corners' tables name different inputs ({name} {first['notes'][name]} "
+                             f"and {second['notes'][name]})")
+    for tree in TREES:
+        if any(first["trees"][tree][name] != second["trees"][tree][name] for name in ("clock", "period", "leaves")):
+            raise InputError(f"the {tree} tree differs in clock, period or leaves between the corners")
+    if first["path"] != second["path"] or [pin[:2] for pin in first["pins"]] != [pin[:2] for pin in second["pins"]]:
+        raise InputError("the clock path differs between the corners")
+    return tables
+
+
+def phases_rst(tables, run):
+    first = tables[PHASE_CORNERS[0]]
+    notes = first["notes"]
+    files = joined(shown_path(tables[corner]["file"]) for corner in PHASE_CORNERS)
+    lines = [f".. Generated by {SCRIPT} from {files}, the output of scripts/clock_phases.tcl on "
+             f"{shown_path(notes['database'])} and {shown_path(notes['spef'])}. Do not edit.",
+             "",
+             f".. |phases_run| replace:: {run}",
+             ""]
+
+    text = (f"Arrivals are clock latencies in func mode on the parasitics of {shown_path(notes['spef'])}, "
+            "taken midway between early and late for the rise and for the fall at every leaf (register and RAM "
+            "clock pins) and averaged over the leaves of each tree. "
+            f"The {notes['controller flops']} flops inside the clock controllers sit ahead of the trees and are "
+            "left out. The high phase is half the period plus the mean fall arrival less the mean rise arrival, "
+            "as for a source with a 50% duty cycle, and the low phase is the rest of the period.")
+    lines += [paragraph(text), ""]
+
+    table = []
+    for tree in TREES:
+        for corner in PHASE_CORNERS:
+            row = tables[corner]["trees"][tree]
+            table.append([tree, row["clock"], f"{row['period']:.0f}", corner, f"{row['leaves']:,}",
+                          f"{row['rise']:.1f}", f"{row['fall']:.1f}", f"{row['high']:.1f}", f"{row['low']:.1f}",
+                          f"{100 * row['high'] / row['period']:.1f}%"])
+    lines += list_table(table, ["tree", "clock", "period", "corner", "leaves", "mean rise", "mean fall", "high",
+                                "low", "duty cycle"], title="Duty cycle at the tree leaves (ps)")
+    lines.append("")
+
+    start, end = first["path"]
+    register = end.rsplit("/", 1)[0]
+    differences = []
+    for corner in PHASE_CORNERS:
+        _, _, rise, fall = tables[corner]["pins"][-1]
+        differences.append(f"{fall - rise:+.1f} ps at {corner}")
+    text = (f"The second table follows the capture clock of the setup path from {start} to {register}, from the "
+            f"{first['pins'][0][0]} port to the register's clock pin. The port row is the source, so the driving "
+            "cell that the constraints put on the port is counted in the next row. A difference is the fall "
+            "arrival less the rise arrival, and at the register's clock pin it is " + joined(differences) + ".")
+    lines += [paragraph(text), ""]
+
+    table = []
+    for index, (name, cell, _, _) in enumerate(first["pins"]):
+        row = [name, cell]
+        for corner in PHASE_CORNERS:
+            _, _, rise, fall = tables[corner]["pins"][index]
+            row += [f"{rise:.1f}", f"{fall:.1f}", f"{fall - rise:+.1f}"]
+        table.append(row)
+    header = ["pin", "cell"]
+    for corner in PHASE_CORNERS:
+        header += [f"{corner} rise", f"{corner} fall", f"{corner} difference"]
+    lines += list_table(table, header, title=f"Clock path to {register} (ps)")
+    lines.append("")
+    return "\n".join(lines)
+
+
 # MAIN
 def main():
-    parser = argparse.ArgumentParser(description="Write the scan chain and clock tree tables of the "
+    parser = argparse.ArgumentParser(description="Write the scan chain, clock tree and clock phase tables of the "
                                                  "integration notes.")
     parser.add_argument("--run", required=True, help="name of the run the inputs come from")
-    parser.add_argument("--chains", required=True, help="table written by scripts/scan_chain_table.tcl")
-    parser.add_argument("--clock-log", required=True, help="output of scripts/check_clocks.tcl")
+    parser.add_argument("--chains", help="table written by scripts/scan_chain_table.tcl")
+    parser.add_argument("--clock-log", help="output of scripts/check_clocks.tcl")
     parser.add_argument("--out", default=str(ROOT / "doc" / "generated"), help="folder of the rst files")
+    parser.add_argument("--phases", nargs="+", metavar="TABLE",
+                        help="tables written by scripts/clock_phases.tcl, one for each corner")
+    parser.add_argument("--phases-out", default=str(ROOT / "doc" / "generated" / "clock_phases.rst"),
+                        help="rst file of the clock phase tables")
     args = parser.parse_args()
+
+    # The chain and clock tree tables stay the default, so both of their
+    # inputs are needed unless only the phase tables are asked for.
+    trees_asked = not args.phases or args.chains is not None or args.clock_log is not None
+    missing = [flag for flag, value in (("--chains", args.chains), ("--clock-log", args.clock_log)) if value is None]
+    if trees_asked and missing:
+        parser.error("the following arguments are required: " + ", ".join(missing))
 
     if not re.fullmatch(r"[\w.-]+", args.run):
         print(f"INTEGRATION TABLES FAIL: run name '{args.run}' is empty or not a plain name")
         return 1
+    written = []
     try:
-        notes, chains = read_chains(args.chains)
-        scan_text = chains_rst(notes, chains, args.run)
-        clock_text = clocks_rst(read_clock_log(args.clock_log), args.clock_log, args.run)
+        if trees_asked:
+            notes, chains = read_chains(args.chains)
+            scan_text = chains_rst(notes, chains, args.run)
+            clock_text = clocks_rst(read_clock_log(args.clock_log), args.clock_log, args.run)
+            out = Path(args.out)
+            written += [(out / "scan_chains.rst", scan_text), (out / "clock_trees.rst", clock_text)]
+        if args.phases:
+            written.append((Path(args.phases_out), phases_rst(gather_phases(args.phases), args.run)))
     except InputError as error:
         print(f"INTEGRATION TABLES FAIL: {error}")
         return 1
 
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    for name, text in (("scan_chains.rst", scan_text), ("clock_trees.rst", clock_text)):
-        (out / name).write_text(text)
-        print(f"wrote {shown_path(out / name)}")
+    for path, text in written:
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+        print(f"wrote {shown_path(path)}")
     return 0
 
 

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Usage: views_bad_inputs.sh VIEWS_DIR DATABASE_FACTS GDS
+# Usage: views_bad_inputs.sh VIEWS_DIR DATABASE_FACTS GDS [CASES_DIR]
 set -u
 
 cd "$(dirname "$0")/../.."
 views=$1
 facts=$2
 gds=$3
-cases=$views/cases
+cases=${4:-$views/cases}
 missed=0
 
 # Every case starts from links to the good views and spoils one copy.
@@ -24,10 +24,16 @@ spoil() {
   cp "$views/$2" "$cases/$1/$2"
 }
 
-# The check must fail and name the fault.
+# The check must fail and name the fault. An empty pattern means that the
+# spoil itself failed.
 expect() {
   local name=$1
   local pattern=$2
+  if [ -z "$pattern" ]; then
+    echo "MISSED  $name (the spoil failed)"
+    missed=$((missed + 1))
+    return
+  fi
   python3 scripts/check_views.py --rtl rtl/ripple_lm.sv --views "$cases/$name" \
     --database "$cases/$name/database.txt" --gds "$gds" --pin-order flow/pin_order.cfg > "$cases/$name.log" 2>&1
   local status=$?
@@ -106,16 +112,18 @@ expect pins_layer 'ripple_lm_pins.csv: clk_sys is on the east side on M6, the da
 setup notch_cell
 python3 - "$cases/notch_cell/database.txt" <<'EOF'
 import sys
+sys.path.insert(0, "scripts")
+from check_views import notch_gap, read_database
 path = sys.argv[1]
+notch = read_database(path)["notch"]
 lines = open(path).read().splitlines()
-notch = [int(value) for value in lines[1].split()[1:]][6:8]
 best = None
 for index, line in enumerate(lines):
     words = line.split()
     if words[0] == "inst":
-        distance = max(notch[0] - int(words[5]), notch[1] - int(words[6]))
-        if best is None or distance < best[0]:
-            best = (distance, index)
+        gap = notch_gap([int(value) for value in words[3:7]], notch)
+        if best is None or gap < best[0]:
+            best = (gap, index)
 words = lines[best[1]].split()
 words[3:7] = [str(int(value) + 1000) for value in words[3:7]]
 lines[best[1]] = " ".join(words)
@@ -123,6 +131,152 @@ print("moved", words[1])
 open(path, "w").write("\n".join(lines) + "\n")
 EOF
 expect notch_cell 'notch: 1 cell shapes lie within 4 um of the notch'
+
+# SUPPLY SHAPES IN THE NOTCH KEEP-OUT
+# Each case draws one shape beside the notch's west edge out to half the
+# distance of the nearest shape of its class, or to 2 um if that class keeps
+# the 4 um. The check must then name that shape as the nearest, which tells
+# its failure apart from one that the layout already has.
+cat > "$cases/spoil.py" <<'EOF'
+import math
+import re
+import sys
+sys.path.insert(0, "scripts")
+import check_views as views
+
+
+def target(gap, units):
+    return min(math.isqrt(gap), round(views.KEEP_OUT_UM * units)) // 2
+
+
+def beside(box, notch):
+    return box[1] >= notch[1] and box[2] <= notch[0]
+
+
+def facts(path, kind, group, layer, shape_type):
+    # A supply strap or pin shape of the dump
+    database = views.read_database(path)
+    units, notch = database["units"], database["notch"]
+    classes = views.notch_classes(views.database_shapes(database), notch, units)
+    east = notch[0] - target(classes[(group, None if kind == "pin" else layer)][1], units)
+    lines = open(path).read().splitlines()
+    found = []
+    for index, line in enumerate(lines):
+        words = line.split()
+        if kind == "supply" and (words[0] != "supply" or words[2:4] != [shape_type, layer]):
+            continue
+        if kind == "pin" and (words[0] != "pin" or f"{words[1]} pin" != group or words[4] != layer):
+            continue
+        box = tuple(int(value) for value in words[-4:])
+        if beside(box, notch):
+            found.append((notch[0] - box[2], index))
+    _, index = min(found)
+    words = lines[index].split()
+    words[-2] = str(east)
+    lines[index] = " ".join(words)
+    open(path, "w").write("\n".join(lines) + "\n")
+    box = tuple(int(value) for value in words[-4:])
+    name = f"{words[1]} {shape_type}" if kind == "supply" else f"{words[1]} on {layer}"
+    return name, views.box_um(box, units)
+
+
+def def_strap(path, layer):
+    # A special wire of the DEF, drawn east
+    units, _, statements = views.read_def(path)
+    notch = views.read_database(sys.argv[3])["notch"]
+    vias = {words[1]: views.def_via(words) for words in statements.get("VIAS", [])}
+    shapes = [(("SPECIALNETS", name), description, box)
+              for net, description, name, box in views.def_special_wiring(statements["SPECIALNETS"], vias)]
+    east = notch[0] - target(views.notch_classes(shapes, notch, units)[("SPECIALNETS", layer)][1], units)
+    wire = re.compile(rf"^(\s*(?:NEW|\+ ROUTED) {layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( )(\d+)( (?:\*|\4) \).*)$")
+    lines = open(path).read().split("\n")
+    found = []
+    net = None
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("SPECIALNETS"):
+            inside = True
+        elif line.startswith("END SPECIALNETS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            net = line.split()[1]
+        match = wire.match(line) if inside else None
+        if match:
+            width, x0, y, x1 = (int(match.group(number)) for number in (2, 3, 4, 5))
+            box = (x0, y - width // 2, x1, y - width // 2 + width)
+            if x0 < x1 and beside(box, notch):
+                found.append((notch[0] - x1, index, net, box))
+    _, index, net, box = min(found)
+    match = wire.match(lines[index])
+    lines[index] = f"{match.group(1)}{east}{match.group(6)}"
+    open(path, "w").write("\n".join(lines))
+    return f"{net} STRIPE", views.box_um((box[0], box[1], east, box[3]), units)
+
+
+def lef_pin(path, pin, layer):
+    # A pin shape of the abstract, drawn east
+    database = views.read_database(sys.argv[3])
+    units, notch = database["units"], database["notch"]
+    _, pins, _ = views.read_lef(path, "ripple_lm")
+    boxes = [tuple(round(value * units) for value in rect) for name, rect in pins[pin]["shapes"]]
+    east = notch[0] - target(min(views.notch_gap(box, notch) for box in boxes), units)
+    lines = open(path).read().split("\n")
+    found = []
+    current = None
+    for index, line in enumerate(lines):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            current = [words[1], None]
+        elif words[:1] == ["LAYER"] and current:
+            current[1] = words[1]
+        elif words[:1] == ["RECT"] and current == [pin, layer]:
+            box = tuple(round(float(value) * units) for value in words[1:5])
+            if beside(box, notch):
+                found.append((notch[0] - box[2], index, box))
+    _, index, box = min(found)
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    corners = [value / units for value in (box[0], box[1], east, box[3])]
+    lines[index] = indent + "RECT  " + " ".join(f"{value:g}" for value in corners) + " ;"
+    open(path, "w").write("\n".join(lines))
+    return f"{pin} on {layer}", views.box_um((box[0], box[1], east, box[3]), units)
+
+
+case, path = sys.argv[1:3]
+if case == "facts_strap":
+    name, box = facts(path, "supply", "supply", "M8", "STRIPE")
+    print(f"notch: [0-9]* supply shapes on M8 lie within 4 um of the notch, nearest {name} {box}")
+elif case == "facts_pin":
+    name, box = facts(path, "pin", "VSS pin", "M8", None)
+    print(f"notch: [0-9]* VSS pin shapes lie within 4 um of the notch, nearest {name} {box}")
+elif case == "def_strap":
+    name, box = def_strap(path, "M8")
+    print(f"ripple_lm.def: [0-9]* SPECIALNETS shapes on M8 lie within 4 um of the notch, nearest {name} {box}")
+elif case == "lef_pin":
+    name, box = lef_pin(path, "VSS", "M8")
+    print(f"lef: [0-9]* VSS pin shapes lie within 4 um of the notch, nearest {name} {box}")
+EOF
+
+# Strap end in the facts
+setup facts_strap
+pattern=$(python3 "$cases/spoil.py" facts_strap "$cases/facts_strap/database.txt" "$facts")
+expect facts_strap "$pattern"
+
+# Strap end in the DEF
+setup def_strap
+spoil def_strap ripple_lm.def
+pattern=$(python3 "$cases/spoil.py" def_strap "$cases/def_strap/ripple_lm.def" "$facts")
+expect def_strap "$pattern"
+
+# Supply pin shape in the facts
+setup facts_pin
+pattern=$(python3 "$cases/spoil.py" facts_pin "$cases/facts_pin/database.txt" "$facts")
+expect facts_pin "$pattern"
+
+# Supply pin shape in the LEF
+setup lef_pin
+spoil lef_pin ripple_lm.lef
+pattern=$(python3 "$cases/spoil.py" lef_pin "$cases/lef_pin/ripple_lm.lef" "$facts")
+expect lef_pin "$pattern"
 
 echo
 if [ $missed -ne 0 ]; then
