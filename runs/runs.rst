@@ -168,3 +168,23 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - identical to route-r10, SIGNOFF PASS with --release
      - :doc:`10_clean_signoff`
+   * - notch-r1
+     - e489480
+     - notch ECO on route-r11's final database
+     - +17.0 (func, sign-off)
+     - 0
+     - +6.0 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - 818 supply shapes cut, no cell changed, SIGNOFF PASS with --record and with --release
+     - :doc:`11_notch_eco`
+   * - route-r12
+     - 21b50bf
+     - GDS and views, clean `make signoff` with --release
+     - +17.0 (func, sign-off)
+     - 0
+     - +6.0 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - identical to route-r11 and notch-r1, SIGNOFF PASS with --release, 14 of 14 steps
+     - :doc:`11_notch_eco`

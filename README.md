@@ -14,6 +14,44 @@ The picture is the final routed layout of run route-r10: the L outline with the 
 (hatched), the twelve RAMs in grey, the cells coloured by unit, and the clk_rx, clk_sys and ring/scan clock
 trees drawn over them.
 
+## Release 1.1
+
+Release 1.1 is commit 21b50bf. It takes the supply grid and its pins out of the 4 um keep-out along the
+notch edges, which the requirements keep free of pins because of the PLL's supply noise. In release 1.0 the
+M8 and M9 straps and the VDD and VSS pins on them ran to 0.53 um of the edges, and supply wiring on M2 to
+M7 came within 4 um as well.
+
+The change is a metal-only ECO on release 1.0's final database, as make rebuilds it: the notch ECO stage
+(`make notch-eco`, flow/notch_eco.tcl) removes every supply via in the band 4 um outside both edges and
+shortens every supply wire and pin box that reaches into it, 818 shapes in all
+([runs/11_notch_eco.rst](runs/11_notch_eco.rst)). No cell, signal wire or stage before it changes, so
+release 1.0 still rebuilds from its commit. Sign-off, the views and the own checks now read this stage.
+
+- Sign-off's `[frozen]` check against release 1.0's final database passes, keeping the netlist, placement,
+  base layers, clock tree, ports, pins, pin order, outline and every layer's wiring but the two supply
+  nets: cells added, removed, resized and moved 0, nets rerouted 2 (VDD and VSS).
+- Supply pins and straps now end exactly 4.000 um from the notch, and no supply shape of any layer is
+  nearer (integration notes, Notch).
+- Static IR drop is unchanged at 2.065% (VDD) and 2.218% (VSS) at SS, with the bump landing points
+  derived again (216 VSS points under 14 bumps, from 238 under 15).
+- Setup and hold slack are unchanged in every digit that sign-off prints, in every mode and corner (table
+  below).
+- `signoff run --record` on run notch-r1 gave SIGNOFF PASS (30 checks, 14 minutes), and a separate
+  `--release` run on the same build gave SIGNOFF PASS (31 checks, the record among them) with nothing
+  pending.
+- `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a clean checkout of 21b50bf with
+  `build/` linked to an empty folder (run route-r12, 2 h 13 min on 8 threads, 12.9 GB peak). It built
+  release 1.0's stages, the notch ECO stage and the views, and gave **SIGNOFF PASS** with `--release`
+  (31 checks passed, nothing pending), and all 14 steps of the target passed, the 13 own scripts among
+  them. Every database of route-r12 up to the final stage is byte-identical to route-r11's, and its notch
+  ECO database, DEF and cut list to notch-r1's. CI passed at 21b50bf (13 of 13 steps).
+
+The integration notes gain a Notch table with the nearest shapes of each kind and the signal wiring left in
+the strip, a table of the duty cycle at each tree's leaves at SS and FF, and the rise and fall arrivals along
+the clock path of the worst setup endpoint, all generated from route-r12. The fall edge reaches the rx
+leaves 19.9 ps after the rise at SS (a 52.2% high phase). The tree is unchanged. Pictures of the notch
+corner before and after the cut are in the run record.
+
 ## Release 1.0
 
 Release 1.0 is commit 14bc535. `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a
@@ -36,43 +74,51 @@ documents.
 
 ## Targets and results
 
-Every figure below is from route-r10 at commit a881cf2 and its sign-off run signoff-10, unless the row names
-another run. Slack rests on typical-only RAM views with a 10% derate and is an estimate.
+Layout figures are from run notch-r1, the notch ECO of release 1.1 on the final database of route-r11, and
+its sign-off recording run. Figures that the ECO cannot change (bench, coverage, mutants, synthesis and the
+checks on RTL) are from route-r10 at commit a881cf2 and its sign-off run signoff-10, whose layout up to the
+final stage is identical to route-r11's. Each row names its run. Slack rests on typical-only RAM views with a
+10% derate and is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | compared bits per clk_rx cycle | 384 | 384 | bench workload, signoff-10 | met |
 | size | about 50,000 cells | 50,047 logic cells (54,900 with buffers and ties) | synthesis of route-r10 | met |
 | RECORDS_PER_CYCLE | 2 to 4 | built at 2; the whole bench passes at 3 and 4 (24 of 24 runs) | `make bench-records` at a881cf2 (CI) | met |
-| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | signoff-10 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +17.0 / +88.5 / +123.5 ps | signoff-10 | met |
-| hold, func, SS / TT / FF | slack >= 0 | +12.8 / +10.4 / +6.0 ps | signoff-10 | met |
-| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +15.8 / +8.3 / +2.1 ps (SS / TT / FF) | signoff-10 | met |
-| setup and hold, capture | slack >= 0 | setup +17.0 ps, hold +12.8 / +10.4 / +6.0 ps (SS / TT / FF) | signoff-10 | met |
+| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | notch-r1 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +17.0 / +88.5 / +123.5 ps | notch-r1 | met |
+| hold, func, SS / TT / FF | slack >= 0 | +12.8 / +10.4 / +6.0 ps | notch-r1 | met |
+| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +15.8 / +8.3 / +2.1 ps (SS / TT / FF) | notch-r1 | met |
+| setup and hold, capture | slack >= 0 | setup +17.0 ps, hold +12.8 / +10.4 / +6.0 ps (SS / TT / FF) | notch-r1 | met |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | signoff-10 | met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | scripts/check_clocks.tcl in route-r10 | met |
-| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | scripts/check_clocks.tcl in route-r10 | met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | scripts/check_clocks.tcl in route-r12 | met |
+| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | scripts/check_clocks.tcl in route-r12 | met |
 | starting utilization over the L | 53% | 52.99% | placement of route-r10 | met |
-| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r10 | met |
-| SLVT share | at most 28% of cells | 4.01% | scripts/check_cells.tcl in route-r10 | met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um; M8/M9 supply straps end 0.53 um from the edges | views check in route-r10 | met for cells and pins, straps open (below) |
+| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r12 | met |
+| SLVT share | at most 28% of cells | 4.01% | scripts/check_cells.tcl in route-r12 | met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um (0.53 um in release 1.0) | `make check-views` in notch-r1 | met |
 | signal layers | M1 to M7 | routing check passes, 0 router violations | signoff-10 | met |
-| static IR drop | 3% per rail at SS | 2.22% (14.0 mV) at the bump landing points | signoff-10 | met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); final netlist with SDF at SS and FF: passes (696 triggers, 1,135 tree leaves) | tests/occ_check, `make occ-check-final` in route-r10 | met |
-| reset four-state check | no unknown control output | passes | tests/reset_x in route-r10 | met in RTL simulation |
+| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, at the landing points of the cut grid; unchanged from release 1.0 | notch-r1 | met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); final netlist with SDF at SS and FF: passes (696 triggers, 1,135 tree leaves) | tests/occ_check, `make occ-check-final` in route-r12 | met |
+| reset four-state check | no unknown control output | passes | tests/reset_x in route-r12 | met in RTL simulation |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff-10 | met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | signoff-10 | met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the final netlist | `make scan-shift-final` in route-r10 | met |
-| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | signoff-10 | met |
+| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the final netlist | `make scan-shift-final` in route-r12 | met |
+| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | notch-r1 | met |
 | clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | signoff-10 | met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | `make views`; views check passes | `make check-views` in route-r10 | met |
-| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff-10); SIGNOFF PASS with `--release`, 30 checks (route-r11) | signoff-10, route-r11 | met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | `make check-views` in notch-r1 | met |
+| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes | notch-r1 | met |
+| every mode passes sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks) on notch-r1, and with `--release` in the clean `make signoff` route-r12; release 1.0: route-r11 | notch-r1, route-r12 | met |
 
 ## Closed and open
 
-Closed: every check of the release sign-off run on route-r11 (func, shift and capture at SS, TT and FF,
-crossings, IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence, coverage, mutants, the
-die-area goal and the planted faults of the own checks), and every own script in the same `make signoff`:
+Closed in release 1.1: the supply grid and its pins keep 4 um from both notch edges, by the metal-only
+notch ECO, with `[frozen]` passing against release 1.0's final database (runs/11).
+
+Closed in release 1.0: every check of the release sign-off run on route-r11 (func, shift and capture at SS,
+TT and FF, crossings, IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence,
+coverage, mutants, the die-area goal and the planted faults of the own checks), and every own script in the
+same `make signoff`:
 clock insertion and skew, floorplan and region density, SLVT share, scan shift on the final netlist, the
 OCC check in RTL and on the final netlist, the four-state reset check, the shift proof, the timestamp carry
 bench, the bench at RECORDS_PER_CYCLE 3 and 4, the power sources check and the views check.
@@ -85,14 +131,20 @@ every signal net again.
 
 Open:
 
-- The M8 and M9 supply straps end 0.53 um from the notch edges, inside the 4 um keep-out that holds no cells
-  and no signal pins. The grid takes its pins out to the die outline. Pulling them back needs a new power
-  grid and placement, and whether the chip accepts them is open (integration notes, Notch).
 - A slip sent in the same cycle as a lane map write goes to the lane's new source (design review, Open
   finding). The specification does not rule on it, the RTL is frozen, and the bench avoids the case.
 
 Weaknesses:
 
+- Signal wiring still runs inside the 4 um strip, about 1,400 um on M2 to M6 and most of it on M2 along
+  the horizontal notch edge (nearest 0.07 um), and one clk_rx leaf net crosses it on M6 for 0.5 um. The
+  requirements do not forbid it and the deck passes it (integration notes, Notch). A wiring keep-out
+  would need a new route.
+- Sign-off's DRC deck samples 58 of the 289 windows of 10 um. Over nine draws (the recording run and
+  `--seed` 1 to 8, all passing) it ran on every window along the cut ends but one, at x 109 to 119 on the
+  horizontal notch edge (runs/11).
+- The grid script still draws the straps to the edges, and the notch ECO cuts them afterwards. The next
+  full build must fold the cut into the grid (plan, Power grid).
 - Hold margins are thin at FF: +2.1 ps in shift and +6.0 ps in func and capture. The worst endpoints
   start at scan_in and rx_data ports, so they rest on the port budgets. No RAM pin is among the ten worst
   of any mode, but every path rests on the RAMs' typical-only views (runs/10).
@@ -128,9 +180,10 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
+| `make notch-eco` | the metal-only ECO that cuts the supply wiring back from the notch, on the final database |
 | `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check; passes only on SIGNOFF PASS (`SIGNOFF_ARGS=--release` passes options to the run; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
-| `make check-views` | checks every view against the RTL ports and the final database |
+| `make check-views` | checks every view against the RTL ports and the notch ECO database, with the notch keep-out for every pin and supply shape |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
 | `make scan-shift-final` | shifts a pattern through every chain of the final netlist (Icarus, kit models) |
 | `make occ-check-final` | the OCC check on the final netlist with SDF at SS and FF |
@@ -138,7 +191,10 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make bench-carry` | the timestamp's carry into bit 36, from a preset count |
 | `make doc-tables RUN=name` | the scan chain and clock tables of the integration notes, from the final database and the clock check |
 | `make layout-picture` | the picture of the final routed layout |
-| `make power-sources` | writes the bump landing points of the final layout to `signoff/power_sources.toml` |
+| `make notch-picture` | the upper supply layers at the notch corner (`NOTCH_STAGE=final` for release 1.0) |
+| `make notch-table RUN=name` | the Notch table of the integration notes, from the notch ECO database |
+| `make clock-phases RUN=name` | the duty-cycle tables of the integration notes, at SS and FF |
+| `make power-sources` | writes the bump landing points of the notch ECO database to `signoff/power_sources.toml` |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
 
 Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`)
