@@ -22,6 +22,14 @@ supply wiring back to a square band 4 um outside both edges (x 105.674 and y 93.
 - check_power_grid then finds both nets connected, and the stage writes the database, DEF, GDS and SPEF
   in notch_eco/, as the final stage does.
 
+The first version of the stage shortened the M3 pads of the rail via stacks instead of removing them.
+Their vias were gone, so 127 pads floated, and check_power_grid stopped the stage::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (105.595um, 161.983um) - (105.674um, 162.017um), layer: M3.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The stage now removes a cut wire that meets nothing of its net on its layer.
+
 The stages up to final, flow/pdn.tcl among them, are unchanged, so release 1.0 still rebuilds from its
 commit. The stage took 3 min 11 s on 8 threads. Run notch-r1 is this stage on the final database of
 route-r11 (copied, with its stage hashes, from that clean run).
