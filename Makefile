@@ -75,6 +75,8 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include flow/notch_eco.mk
+include flow/slip_eco.mk
+include flow/slip_checks.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
@@ -96,7 +98,8 @@ early: $(PLACED)
 ci:
 	scripts/ci.sh
 
-# Sign-off judges the notch ECO's database and GDS. Every check runs to the
-# end, and the target fails if any of them failed.
-signoff: $(NOTCH_DB)
+# Sign-off judges release 1.1 (the notch ECO's database) and release 1.2 (the
+# slip ECO's), each with its own configuration. Every check runs to the end,
+# and the target fails if any of them failed.
+signoff: $(NOTCH_DB) $(SLIP_DB) $(SLIP_DESIGN)
 	scripts/signoff.sh

@@ -3,7 +3,8 @@ RIPPLE-LM design review
 
 Each row is a fault of the plan, shown by a concrete case, with the fix that the plan now carries and the
 test or run that covers it. Bench runs are runs of the top-level testbench, named by their plusarg. Rows
-DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a second one.
+DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a second one. RV-5 came from a
+scratch run of the top-level bench after release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -119,13 +120,21 @@ DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a se
        at-speed pattern pulses one domain, and the ring domain has patterns of its own on clk_scan.
      - tests/occ_check/run.sh with capture_select, '+test=capture' (ring reads of rx and sys registers
        complete only through pulses of the named OCC), capture-mode constraints
+   * - RV-5
+     - high
+     - A slip that a check unit sends in the first cycle of a lane map write that moves it goes through the
+       new map to the new source. With lane 3 moved onto locked lane 4's source in the cycle of lane 3's
+       slip, lane 4 lost lock, and lanes 3, 4 and 5 kept losing lock in turn.
+     - Release 1.2: a slip from the last compare before a map write that moves its unit is dropped, and
+       no physical lane takes it. The interface specification gives the outcome for every cycle around the
+       write. The change is a functional ECO on release 1.1's routed database and adds no flop.
+     - '+test=map_slip' (lane 3 moved onto and off a locked lane's source, two lanes moved onto one source,
+       and a CHECK write, each with the write swept over the cycles round lane 3's slip), the restart trial
+       of '+test=idle_loss' (writes on lane 3's slip and seed cycles). Release 1.1's RTL fails both.
 
-Open finding
-------------
+Closed findings
+---------------
 
-A slip that a check unit sends in the same cycle as a write to the lane map is applied to the lane's new
-physical source, because the crossbar already uses the written map. A scratch run of the top-level bench
-aimed such a write at a slip of lane 3, moved onto source 4. Locked lane 4 then lost lock, and lanes 3, 4
-and 5 kept losing lock in turn. The interface specification does not rule on slips that coincide with a
-map write, and the RTL is frozen, so this stands open. The committed bench avoids the case, and its
-restart trial moves lane 3 onto a source that no other lane reads.
+RV-5 stood open through release 1.1, with the RTL frozen and the specification silent on slips that meet a
+map write. Release 1.2 closes it with the ruling in the interface specification (Lane processing) and the
+slip ECO.

@@ -146,6 +146,47 @@ units of the logical lanes that it feeds compare nothing and count nothing while
 to hunt. Changing LANE_MAP takes effect in one clk_rx cycle. The check units that it moves also return to
 hunt, without a record.
 
+Slip requests across a map write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A LANE_MAP write takes effect at one clk_rx edge. The cycle before that edge is the last cycle of the old
+map, and the cycle after it is the first cycle of the new map. A slip request leaves its check unit in the
+cycle after the compare that made it, and goes to the physical lane that the map names in that cycle. For a
+unit whose entry the write changes (a moved unit), that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare that makes the request
+     - physical lane that takes it
+   * - before the last cycle of the old map
+     - the old source
+   * - in the last cycle of the old map
+     - none, the request is dropped
+   * - on a word of the old source that is still in the unit after the edge
+     - none, such words are not compared
+   * - the first attempt on the new source, and every later compare
+     - the new source
+
+The request of the last cycle is dropped because it would leave in the first cycle of the new map and move
+the new source, which a locked unit may be reading. The old source has been left and is not moved either.
+Release 1.1 sent that request to the new source (design review, RV-5).
+
+A word is compared two clk_rx cycles after the cycle in which it is at the crossbar. A moved unit's first
+attempt seeds from the fourth word of its new source and compares the fifth. On a clean PRBS of its order
+that attempt declares lock, so the lock record carries a timestamp 4 above that of the first word of the new
+map, the word at the crossbar in the first cycle of the new map. Units that one write moves onto lanes of
+equal skew therefore lock on the same word.
+
+A unit whose entry the write leaves unchanged keeps all of its requests and sees nothing of another unit's
+move. Its source is moved only by its own requests and by those of the other units that read the same
+physical lane at the time. In particular, a unit moved onto the source of a locked unit sends no request
+there before its own first attempt. On a clean PRBS of its order that attempt locks, so the locked unit
+keeps lock without an error record. If the moved unit's attempts fail (for example with another ORDER), its
+requests move the shared source and the locked unit loses lock, as for any map that names a lane twice. A
+locked unit left on the old source of a moved unit is moved only by the moved unit's requests from compares
+before the last cycle of the old map.
+
 Check unit
 ----------
 
@@ -203,7 +244,9 @@ A unit with CHECK[l].ENABLE at 0 stays in HUNT, compares nothing, sends no slip 
 Writing CHECK[l] with ENABLE at 1 while the unit is locked keeps it locked unless ORDER changed, in which
 case it returns to HUNT without a record. After a write that returns the unit to HUNT, it takes no seed in the
 first 4 clk_rx cycles of the new setting, so that a slip request from a compare before the write moves the
-offset before the first attempt.
+offset before the first attempt. For a CHECK write this includes the request of the compare in the write's
+own cycle, which goes to the unit's unchanged source. A LANE_MAP write drops that request, as given under
+Lane processing.
 
 Counters
 --------

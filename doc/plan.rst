@@ -153,6 +153,12 @@ wires. No other logic may enter the loop. The reference state register is the on
 design and stays that way. In HUNT the same path sets the spacing of lock attempts, so their compares are 7
 cycles apart.
 
+A LANE_MAP write changes the inverse map at the edge that registers it, so a decision registered at that
+edge would pass the new map at c+2. From release 1.2 the moved units' decisions of that cycle are gated off
+before L9, by a term that rx_regs forms from the write's address, data and the current LANE_MAP. The term is
+combinational, so the loop keeps its 7 cycles and no flop is added (interface specification, Lane
+processing).
+
 The offset moves one bit per slip and wraps from 47 to 0 within the same window. The 47 bits seen twice
 fall inside the relock, before the reseed, so the deskew distance never changes and the RAM never runs
 empty.

@@ -31,19 +31,20 @@ doc-tables:
 # NOTCH TABLE
 # Distances to the notch edges in the notch ECO's database. The database is
 # tested as a plain file for the same reason as above, and the shapes are
-# dumped by the views check's own script. NOTCH_TABLE_OUT can send a trial
-# table elsewhere.
+# dumped by the views check's own script. NOTCH_TABLE_DB can name a later
+# stage's database, and NOTCH_TABLE_OUT sends its table elsewhere.
 NOTCH_DB        ?= $(BUILD)/notch_eco/$(DESIGN).odb
+NOTCH_TABLE_DB  ?= $(NOTCH_DB)
 NOTCH_TABLE_OUT ?= $(DOC_TABLES)/notch.rst
 
 .PHONY: notch-table
 
 notch-table:
 	@test -n "$(RUN)" || { echo "RUN must name the run the table comes from, as in RUN=route-r8" >&2; false; }
-	@test -f $(NOTCH_DB) || { echo "$(NOTCH_DB) is missing" >&2; false; }
+	@test -f $(NOTCH_TABLE_DB) || { echo "$(NOTCH_TABLE_DB) is missing" >&2; false; }
 	@mkdir -p $(DOC_WORK)
 	@echo "$(OPENROAD) scripts/views_database.tcl > $(DOC_WORK)/notch_shapes.log"
-	@VIEWS_DB=$(NOTCH_DB) FACTS=$(DOC_WORK)/notch_shapes.txt $(OPENROAD) -no_init -exit scripts/views_database.tcl \
+	@VIEWS_DB=$(NOTCH_TABLE_DB) FACTS=$(DOC_WORK)/notch_shapes.txt $(OPENROAD) -no_init -exit scripts/views_database.tcl \
 	  > $(DOC_WORK)/notch_shapes.log 2>&1 \
 	  || { tail -20 $(DOC_WORK)/notch_shapes.log; false; }
 	python3 scripts/notch_table.py --run $(RUN) --facts $(DOC_WORK)/notch_shapes.txt --out $(NOTCH_TABLE_OUT)

@@ -1,21 +1,23 @@
 # LAYOUT PICTURE
-# The notch ECO database is read as it stands and never rebuilt here, so the
-# picture can be drawn while the layout stages run. PICTURE_DIR can point
+# The released database (the slip ECO's) is read as it stands and never
+# rebuilt here, so the picture can be drawn while the layout stages run.
+# PICTURE_DB names another stage's database, and PICTURE_DIR can point
 # elsewhere for a scratch copy.
 KLAYOUT     ?= klayout
-PICTURE_DIR ?= $(BUILD)/notch_eco
+PICTURE_DB  ?= $(SLIP_DB)
+PICTURE_DIR ?= $(patsubst %/,%,$(dir $(PICTURE_DB)))
 PICTURE     := $(PICTURE_DIR)/$(DESIGN)_layout.png
 PICTURE_BOXES := $(PICTURE_DIR)/$(DESIGN)_layout.boxes
 
 .PHONY: layout-picture
 
 layout-picture:
-	@test -n "$(NOTCH_DB)" || { echo "NOTCH_DB is not set, so flow/notch_eco.mk is missing" >&2; false; }
-	@test -f $(NOTCH_DB) || { echo "$(NOTCH_DB) is missing: run make notch-eco first" >&2; false; }
+	@test -n "$(PICTURE_DB)" || { echo "PICTURE_DB is not set, so flow/slip_eco.mk is missing" >&2; false; }
+	@test -f $(PICTURE_DB) || { echo "$(PICTURE_DB) is missing" >&2; false; }
 	@mkdir -p $(PICTURE_DIR)
 	@rm -f $(PICTURE) $(PICTURE_BOXES)
 	@echo "$(OPENROAD) scripts/layout_boxes.tcl > $(PICTURE_DIR)/layout_boxes.log"
-	@LAYOUT_DB=$(NOTCH_DB) LAYOUT_BOXES=$(PICTURE_BOXES) \
+	@LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=$(PICTURE_BOXES) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/layout_boxes.tcl > $(PICTURE_DIR)/layout_boxes.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/layout_boxes.log; false; }
 	@grep -q "^Boxes written" $(PICTURE_DIR)/layout_boxes.log \

@@ -479,6 +479,10 @@ foreach line $macro_faults {
 }
 
 # REGION DENSITIES
+# The density limit holds at placement. On a routed database (FLOORPLAN_ROUTED
+# set) the tree and the repair buffers have been added, so the figures are
+# printed without a verdict, fill and decap cells left out.
+set routed [expr {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED) ne ""}]
 puts "Region densities (cells and RAMs over the region's core)"
 foreach {name boxes} $regions {
   set area 0.0
@@ -491,10 +495,16 @@ foreach {name boxes} $regions {
     set y1 [expr {$y1 == $first_height ? $die_height : $y1 * $scale_y}]
     set area [expr {$area + [core_overlap $x0 $y0 $x1 $y1]}]
     foreach inst [$block getInsts] {
+      if {[lsearch -exact $::fill_cells [[$inst getMaster] getName]] >= 0} continue
       set used [expr {$used + [box_overlap [$inst getBBox] $x0 $y0 $x1 $y1]}]
     }
   }
   set density [expr {$used / $area}]
+  if {$routed} {
+    puts [format "  %-44s %-14s %-14s %s" $name [format %.1f%% [expr {100 * $density}]] \
+            [format "<= %.0f%%" [expr {100 * $region_limit}]] "not judged, routed"]
+    continue
+  }
   judge $name [format %.1f%% [expr {100 * $density}]] [format "<= %.0f%%" [expr {100 * $region_limit}]] \
     [expr {$density <= $region_limit}]
 }

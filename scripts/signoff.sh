@@ -2,7 +2,6 @@
 set -u
 
 cd "$(dirname "$0")/.."
-config=signoff/ripple_lm.toml
 logs=build/signoff_steps
 threads=${THREADS:-4}
 mkdir -p "$logs"
@@ -30,8 +29,9 @@ step() {
 # Only SIGNOFF PASS passes here. OPEN, with every miss pending, still fails
 # the target, since the block is then not signed off.
 signoff_step() {
-  local log=$1
-  shift
+  local config=$1
+  local log=$2
+  shift 2
   signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
@@ -40,7 +40,8 @@ signoff_step() {
 
 # SIGN-OFF
 # SIGNOFF_ARGS passes options such as --record or --release to the run.
-step signoff signoff_step "$logs/signoff.signoff" ${SIGNOFF_ARGS:-}
+step signoff signoff_step signoff/ripple_lm.toml "$logs/signoff.signoff" ${SIGNOFF_ARGS:-} \
+  --out build/signoff/ripple_lm
 grep '^SIGNOFF ' "$logs/signoff.signoff" | sed 's/^/        /'
 
 # OWN CHECKS
@@ -57,6 +58,24 @@ step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl
 step cells openroad -no_init -exit scripts/check_cells.tcl
 step power_sources make check-power-sources
 step views make check-views
+
+# SLIP ECO
+step slip_signoff signoff_step signoff/ripple_lm_slip.toml "$logs/slip_signoff.signoff" ${SIGNOFF_ARGS:-} \
+  --out build/signoff/ripple_lm_slip
+grep '^SIGNOFF ' "$logs/slip_signoff.signoff" | sed 's/^/        /'
+
+step slip_rx_capture make slip-unit
+step slip_reset_x make slip-reset-x
+step slip_bench_carry make slip-bench-carry
+step slip_bench_records make slip-bench-records
+step slip_scan_shift make slip-scan-shift
+step slip_occ_gate make slip-occ-gate
+step slip_floorplan make slip-check-floorplan
+step slip_clocks make slip-check-clocks THREADS="$threads"
+step slip_cells make slip-check-cells
+step slip_power_sources make slip-check-power-sources
+step slip_views make slip-check-views
+step slip_notch_table make slip-notch-table
 
 echo
 if [ $failed -ne 0 ]; then

@@ -7,9 +7,10 @@ OCC_GATE_CORNERS := SS FF
 
 # The database and its SPEF are named by their absolute paths, which no rule
 # of the flow makes, so this check takes that stage as it stands and
-# never starts a layout stage.
-OCC_GATE_DB   := $(abspath $(NOTCH_DB))
-OCC_GATE_SPEF := $(abspath $(NOTCH_DB:.odb=.spef))
+# never starts a layout stage. OCC_GATE_DB can name another stage's database,
+# and its SPEF is then taken from beside it.
+OCC_GATE_DB   ?= $(abspath $(NOTCH_DB))
+OCC_GATE_SPEF := $(OCC_GATE_DB:.odb=.spef)
 
 OCC_GATE_NETLIST := $(OCC_GATE_DIR)/$(DESIGN).v
 OCC_GATE_SDF     := $(foreach corner,$(OCC_GATE_CORNERS),$(OCC_GATE_DIR)/$(DESIGN)_$(corner).sdf)

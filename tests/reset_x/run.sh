@@ -1,10 +1,13 @@
 #!/bin/bash
 # Usage: tests/reset_x/run.sh [fault.patch]
 # With a patch, the RTL is copied to the build folder and patched there.
+# RESET_X_SRC names another source tree with its own design.json, such as a
+# patched copy, and RESET_X_OUT another build folder.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/reset_x
+SRC=${RESET_X_SRC:-$ROOT}
+OUT=${RESET_X_OUT:-$ROOT/build/reset_x}
 LOG=$OUT/reset_x.log
 
 fail() {
@@ -22,15 +25,16 @@ done
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v yosys > /dev/null || fail "yosys not found"
 [ -f "$ROOT/macros/fakeregfile_64x64.v" ] || fail "missing macros/fakeregfile_64x64.v"
+[ -f "$SRC/design.json" ] || fail "missing $SRC/design.json"
 
 rm -rf "$OUT"
 mkdir -p "$OUT/src"
 FILES=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-  "$ROOT/design.json") || fail "design.json is unreadable"
+  "$SRC/design.json") || fail "design.json is unreadable"
 SOURCES=""
 for file in $FILES; do
   mkdir -p "$OUT/src/$(dirname "$file")"
-  cp "$ROOT/$file" "$OUT/src/$file" || fail "missing $file"
+  cp "$SRC/$file" "$OUT/src/$file" || fail "missing $file"
   SOURCES="$SOURCES $OUT/src/$file"
 done
 

@@ -5,7 +5,12 @@ set stage place
 if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
   set stage $::env(STAGE)
 }
-set placed_db [file join $::dir($stage) $::design.odb]
+# An ECO stage has no entry in the flow's stage folders but a folder of the same name.
+if {[info exists ::dir($stage)]} {
+  set placed_db [file join $::dir($stage) $::design.odb]
+} else {
+  set placed_db [file join $::build $stage $::design.odb]
+}
 set out_dir [file join $::build scan_shift]
 if {[info exists ::env(SCAN_SHIFT_DIR)] && $::env(SCAN_SHIFT_DIR) ne ""} {
   set out_dir $::env(SCAN_SHIFT_DIR)

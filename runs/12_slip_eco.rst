@@ -1,0 +1,105 @@
+Slip ECO
+========
+
+Release 1.1 left one functional finding open (design review, RV-5). A slip request that a check unit sends in
+the first cycle after a LANE_MAP write that moves it goes through the new map, because lane_permute takes
+the registered slip through the current lane_map and rx_regs updates lane_map and restart at the same edge.
+The request then moves the new source, and a locked unit reading that source loses lock.
+
+Release 1.2 closes it as a functional ECO on release 1.1's routed database. The interface specification now
+rules on every cycle round a map write (Lane processing, Slip requests across a map write): the request of
+the moved unit's last compare before the write is dropped, and no physical lane takes it.
+
+Test first
+----------
+
+The bench patch (eco/slip/bench.patch) adds ``+test=map_slip`` and changes the restart trial of
+``+test=idle_loss`` so that its writes also land on lane 3's slip cycle, with lane 3's new source read by a
+locked lane. ``+test=map_slip`` moves lane 3, one slip due, onto locked lane 4's source and off it again,
+moves lanes 3 and 6 onto source 4 in one write, and changes lane 3's ORDER by a CHECK write, each with the
+write swept over the cycles round the slip (-4 to +4 for the moves, -1 to +1 for the duplicate entry, -2 to
++2 for the CHECK write). Lane 5 moves with every write and its lock record places the write, so each offset
+is hit exactly once. Every record of the lanes involved is predicted, and a marker bit afterwards checks
+each source's offset.
+
+On release 1.1's RTL both tests fail (eco/slip/release_1_1_bench.txt holds the bench's lines)::
+
+    ERROR 1546.255 ns [map_slip] main offset 0 (lane 3 compare at ts 1250, new map from ts 1253): lane 4 wrote loss ts 1256 pos 0 count 31, not expected
+    ERROR 4898.204 ns [idle_loss] restart: lane 7 wrote loss ts 4990 pos 1 count 23 after a map write moved lane 3 onto locked lane 7's source 371 cycles into its hunt, in its slip cycle
+
+With the RTL patch every run of design.json passes, ``+test=map_slip`` and ``+test=idle_loss`` for seeds 1
+to 24 as well. Two spoiled copies of the patched RTL fail it: one that drops the slip for a CHECK write too,
+and one that sends the last cycle's slip to the old source.
+
+The RTL change
+--------------
+
+eco/slip/rtl.patch touches three files and adds no flop. rx_regs forms ``moving``, one bit a logical lane,
+from the write decode, the write data and the current lane_map, the same term that feeds the restart
+register. lane_check registers ``relock & ~moving`` as its slip. The relock loop keeps its 7 cycles.
+
+The ECO stage
+-------------
+
+``make slip-eco`` applies both patches to a copy under build/ripple_lm/slip/src, synthesizes the copy with
+its own copy of flow/synth.tcl, and runs two steps on the notch ECO's database.
+
+- scripts/slip_patch.py compares the routed netlist with the patched one. Registers, RAMs, clock gates
+  and ports keep their names, and their outputs are the free inputs of a random simulation of both. A
+  register or RAM input that simulation finds different is changed, and z3 proves every other one equal.
+  The patch is the new netlist's cone behind each changed input, cut at every net that the routed netlist
+  already has, each cut proved equal by z3. tests/cases/slip_patch_cases.sh holds its bad inputs.
+- flow/slip_eco.tcl adds the cells, moves the changed inputs, removes the gates that are left without a
+  load, places each new cell in the nearest run of fill or free sites near its cone with every other cell
+  left where it is, fills the gaps, routes the changed nets and writes the database, DEF, GDS, SPEF and
+  netlist.
+
+From build/ripple_lm/slip_eco/patch.rpt::
+
+    changed register and macro inputs: 8 (1 of them found only by the proof)
+    register and macro inputs proved unchanged: 23404
+    cuts proved equal: 45
+      u_check[0].u_unit/slip_reg/D: u_check[0].u_unit/_0308_ -> slip_eco_net_1
+    cells added: 21
+
+Random simulation with 65,536 patterns found lane 0 to 6, and the proof found lane 7. With 8,192 patterns
+it had found four lanes, because ``moving`` is true only for one address and data that differ from the
+map. Each lane gains an OA211 and an inverter, and lanes 2 and 3 need 5 cells for their move terms, which
+the old netlist has no equal for. Each lane loses the OA21 that drove the old D input, and its net.
+
+The first routing, with the patch's nets given new wires and every other net left as routed, ended with 0
+violations after four passes (184, 7, 4, 0). It moved 5 other nets to clear its own violations against
+the new wires, and it wrote every net of the clock trunks' non-default rule back without the TAPER flag
+on 2,009 segments, which widens them to the rule. The signoff ``[frozen]`` check saw those as new trunk
+wires on M2. The stage now copies the 117 trunk nets' wires back from the start database after routing,
+and the DEF comparison finds no trunk net changed.
+
+From build/ripple_lm/slip_eco/changes.rpt (scripts/slip_changes.py, notch ECO DEF against slip ECO DEF)::
+
+    cells added: 52 (21 logic, 31 fill)
+    cells removed: 81 (8 logic, 73 fill)
+    cells changed in master, place or orientation: 0 (0 logic, 0 fill)
+    nets added: 21
+    nets removed: 8
+    nets with other connections: 44
+    nets with the same connections and other wiring: 5
+    nets that differ only in the TAPER flag of their wires: 0
+    special nets changed: 0
+
+The 5 nets that the router moved are locked[2], u_check[1].u_unit/_0772_, u_check[5].u_unit/_0003_,
+u_check[6].u_unit/_0033_ and u_check[7].u_unit/_0749_. They are listed, with every other changed cell and
+net, under ``[frozen]`` except in signoff/ripple_lm_slip.toml. The stage took about 13 minutes on 8
+threads, 9 of them in detailed routing.
+
+Sign-off
+--------
+
+signoff/ripple_lm_slip.toml includes the locked limits. Its design is the patched copy, its files the
+patched synthesis and the ECO's database, and its ``[frozen]`` table starts from release 1.1's database and
+keeps the netlist, placement, base layers, clock tree, ports, pins, pin order, outline and the wiring of
+M1 to M9 but for the listed changes. Its goals bound the patch at what it needs: cells added 21, removed 8,
+resized 0, moved 0, nets rerouted 78.
+
+- equiv, against the patched synthesis, passes (6 of 6 items).
+- ``[frozen]`` passes (26 of 26 items) with cells added 21, removed 8, resized 0, moved 0 and nets
+  rerouted 78.
