@@ -13,3 +13,17 @@ ripple_lm,setup_slack_ns,0.017042
 ripple_lm,synth_cells,54900
 ripple_lm,timed_endpoints,68209
 ripple_lm,wire_length_um,340478
+ripple_lm_slip,bench_compared_bits_per_cycle,384
+ripple_lm_slip,cell_area_um2,8777.95
+ripple_lm_slip,core_area_um2,27072
+ripple_lm_slip,die_area_um2,27428.6
+ripple_lm_slip,excepted_endpoints,15742
+ripple_lm_slip,exceptions,20
+ripple_lm_slip,hold_slack_ns,0.002114
+ripple_lm_slip,max_delays_ns,0.9
+ripple_lm_slip,period_ns,0.903
+ripple_lm_slip,power_mw,127.49
+ripple_lm_slip,setup_slack_ns,0.018106
+ripple_lm_slip,synth_cells,54806
+ripple_lm_slip,timed_endpoints,68209
+ripple_lm_slip,wire_length_um,341082

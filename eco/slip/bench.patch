@@ -1,19 +1,6 @@
-diff -ru a/design.json b/design.json
---- a/design.json	2026-12-26 11:07:30.367300144 +0000
-+++ b/design.json	2026-12-26 11:13:14.585017367 +0000
-@@ -47,7 +47,8 @@
-     "plusargs": ["+test=workload", "+test=orders +seed=2", "+test=lock +seed=3", "+test=skew +seed=4",
-                  "+test=relock +seed=5", "+test=stream +seed=6", "+test=logfill +seed=7",
-                  "+test=idle_loss +seed=8", "+test=resets +seed=9", "+test=min_resets +seed=10",
--                 "+test=ring +seed=11", "+test=capture +seed=12"]
-+                 "+test=ring +seed=11", "+test=capture +seed=12",
-+                 "+test=map_slip +seed=14"]
-   },
-   "spec": "doc/interface.rst",
-   "model": "model/ripple_lm_model.sv",
 diff -ru a/model/ripple_lm_model.sv b/model/ripple_lm_model.sv
---- a/model/ripple_lm_model.sv	2026-12-26 11:07:30.363970719 +0000
-+++ b/model/ripple_lm_model.sv	2026-12-26 11:21:15.650777430 +0000
+--- a/model/ripple_lm_model.sv	2026-12-26 12:20:09.942191047 +0000
++++ b/model/ripple_lm_model.sv	2026-12-26 12:20:09.950357162 +0000
 @@ -422,6 +422,50 @@
      return WORD_BITS * key_delay(key) - ((offset == WORD_BITS - 1) ? 0 : offset + 1);
    endfunction
@@ -82,9 +69,26 @@ diff -ru a/model/ripple_lm_model.sv b/model/ripple_lm_model.sv
      function void locked_unseen();
        state = LANE_LOCKED;
 diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
---- a/tb/ripple_lm_tb.sv	2026-12-26 11:07:30.361650720 +0000
-+++ b/tb/ripple_lm_tb.sv	2026-12-26 11:21:18.563533306 +0000
-@@ -40,8 +40,14 @@
+--- a/tb/ripple_lm_tb.sv	2026-12-26 12:20:09.942349524 +0000
++++ b/tb/ripple_lm_tb.sv	2026-12-26 12:27:44.738901550 +0000
+@@ -17,6 +17,7 @@
+ 
+   // RUN SETTINGS
+   string   test_name   = "workload";
++  string   part        = "";            // tag of fail lines for a test run inside another
+   int      seed        = 1;
+   real     period_ns   = 0.903;
+   int      failures    = 0;
+@@ -32,7 +33,7 @@
+ 
+   function void fail(string what);
+     failures++;
+-    if (failures <= 40) $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, what);
++    if (failures <= 40) $display("ERROR %0.3f ns [%s] %s", $realtime, (part == "") ? test_name : part, what);
+   endfunction
+ 
+   function void note(string what);
+@@ -40,8 +41,14 @@
    endfunction
  
    // CLOCKS
@@ -101,7 +105,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
  
    task rx_cycles(int count);
      repeat (count) @(posedge vif.clk_rx);
-@@ -74,6 +80,9 @@
+@@ -74,6 +81,9 @@
    bit          discard_hold [2];          // rx or sys reset asked and not yet released
    realtime     discard_until = 0.0;
    longint      injected_bits = 0;
@@ -111,7 +115,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
  
    // Stretches of dead or random data at the pins, in stream bits of a physical lane.
    typedef struct {
-@@ -157,6 +166,14 @@
+@@ -157,6 +167,14 @@
        end
      if (source_dead[p]) flips = 48'd0;
      if (flips != 0) report_flips(p, cycle, flips);
@@ -126,7 +130,15 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
      return word ^ flips;
    endfunction
  
-@@ -353,6 +370,8 @@
+@@ -305,6 +323,7 @@
+     end
+     if (which[SYS]) begin
+       pin_rst[SYS] = 1'b0;
++      watched = 8'h00;
+       packet_model = 15;
+       packet_count = 0;
+       tlast_known = tlast_checked;
+@@ -353,6 +372,8 @@
    longint      discarded      = 0;
    longint      lost_model     = 0;
    realtime     first_lost_ns  = 0.0;
@@ -135,7 +147,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
  
    function longint pending_bits();
      longint total;
-@@ -413,6 +432,10 @@
+@@ -413,6 +434,10 @@
        unchecked_records++;
        return;
      end
@@ -146,17 +158,32 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
      was_known = tracker[l].key_known && tracker[l].state == LANE_LOCKED;
      message = tracker[l].take_record(record.kind, int'(record.position), int'(record.count),
                                       longint'(record.timestamp));
-@@ -1494,7 +1517,9 @@
+@@ -1494,61 +1519,141 @@
      reg_read(REG_CHECK + 8'd6, value);
      if (value != make_check(5, 48, 1)) fail($sformatf("CHECK[6] reads %08h", value));
  
 +    // A failed window can leave lanes 3 and 7 slipping each other for good.
      restart_window();
-+    if (failures > 0) return;
-     finish_checks(1);
-     note("idle_loss: checked one loss of lock with the logger idle gives one loss and one lock record, LOST_RECORDS 0");
-     note("idle_loss: checked a lane map swap gives two lock records and loses nothing");
-@@ -1502,53 +1527,116 @@
+-    finish_checks(1);
+-    note("idle_loss: checked one loss of lock with the logger idle gives one loss and one lock record, LOST_RECORDS 0");
+-    note("idle_loss: checked a lane map swap gives two lock records and loses nothing");
+-    note("idle_loss: checked THRESHOLD 0 at 48 errors, THRESHOLD 1 and 48 at and below the threshold");
++    if (failures == 0) begin
++      finish_checks(1);
++      note("idle_loss: checked one loss of lock with the logger idle gives one loss and one lock record, LOST_RECORDS 0");
++      note("idle_loss: checked a lane map swap gives two lock records and loses nothing");
++      note("idle_loss: checked THRESHOLD 0 at 48 errors, THRESHOLD 1 and 48 at and below the threshold");
++    end
++
++    // SLIPS ACROSS A WRITE
++    // The slip trials start from a second bring-up, which also ends whatever a failed window left
++    // behind, so they run and report even after the restart trials have failed. Records of a failed
++    // window are set aside until the sys reset has emptied the log.
++    if (failures > 0) watched = 8'hFF;
++    part = "map_slip";
++    set_source(6, 5, 0);
++    map_slip_start();
++    map_slip_trials();
    endtask
  
    // RESTART WINDOW
@@ -244,10 +271,14 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
        if (lock_time[3] != lock_time[5])
          fail($sformatf("restart: lane 3 locked at %0d, lane 5 at %0d, after one map write %0d cycles into lane 3's hunt",
                         lock_time[3], lock_time[5], restart_clean - restart_hunt));
++      // Only the first four records are listed, because lanes that slip each other keep writing records
++      // and would reach the failure limit before the slip trials.
 +      foreach (extra[i])
-+        fail($sformatf("restart: lane %0d wrote %s ts %0d pos %0d count %0d after a map write moved lane 3 onto locked lane 7's source %0d cycles into its hunt%s",
-+                       extra[i].lane, kind_name(extra[i].kind), extra[i].timestamp, extra[i].position, extra[i].count,
-+                       restart_clean - restart_hunt, (phase == 0) ? ", in its slip cycle" : (phase == 4) ? ", in its seed cycle" : ""));
++        if (i < 4)
++          fail($sformatf("restart: lane %0d wrote %s ts %0d pos %0d count %0d after a map write moved lane 3 onto locked lane 7's source %0d cycles into its hunt%s",
++                         extra[i].lane, kind_name(extra[i].kind), extra[i].timestamp, extra[i].position, extra[i].count,
++                         restart_clean - restart_hunt, (phase == 0) ? ", in its slip cycle" : (phase == 4) ? ", in its seed cycle" : ""));
++      if (extra.size() > 4) fail($sformatf("restart: %0d more records not expected", extra.size() - 4));
 +      if (failures > 0) return;
 +      tracker[3].locked_unseen();
 +      tracker[5].locked_unseen();
@@ -261,8 +292,10 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +    note($sformatf("idle_loss: checked lanes 3 and 5 lock on one word after %0d map writes, %0d on a seed cycle and %0d in a slip cycle of lane 3",
 +                   trials, seed_hits, slip_hits));
 +    note("idle_loss: checked locked lane 7 writes no record when lane 3 is moved onto its source");
-+  endtask
-+
+   endtask
+ 
+-  // A map write whose frame starts when rx_cycle is congruent to aim modulo 7, when aimed.
+-  task map_write_at(input int sources [LANES], input bit aimed, input longint aim, output longint send);
 +  task watched_locks(bit [7:0] lanes, realtime limit_ns);
 +    realtime  deadline;
 +    bit [7:0] seen;
@@ -285,17 +318,15 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +      @(negedge vif.clk_ring);
 +    end
 +    fail($sformatf("bench: no clk_ring edge at clk_rx phase %0.2f in 400 cycles", phase));
-   endtask
- 
--  // A map write whose frame starts when rx_cycle is congruent to aim modulo 7, when aimed.
--  task map_write_at(input int sources [LANES], input bit aimed, input longint aim, output longint send);
++  endtask
++
 +  // A map write whose frame starts one ring cycle after the edge that ring_edge_at finds.
 +  task map_write_at(input int sources [LANES], input bit aimed, input longint aim, input real phase,
 +                    output longint send, output real send_phase);
      bit [31:0] lane_map;
      bit [31:0] old;
      bit [7:0]  moved;
-@@ -1560,13 +1648,406 @@
+@@ -1560,13 +1665,417 @@
      settle(moved);
      lane_map_model = lane_map;
      for (int l = 0; l < LANES; l++) if (moved[l]) tracker[l].hunt(lane_can_lock(l));
@@ -612,6 +643,20 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +  // moves lanes 3 and 6 onto source 4 together, and the check case gives lane 3 a new ORDER that acts as
 +  // 31. A run stops at the first failing trial, because the lanes may then slip one another for good.
 +  task test_map_slip();
++    map_slip_start();
++    map_slip_trials();
++  endtask
++
++  // Pin words are kept from before the reset, because the records of a slip are worked out from them.
++  task map_slip_start();
++    keep_words = 1;
++    bring_up();
++    wait_locks(8'hFF, 3000.0, "start");
++    probe_keys(8'hFF);
++    drain(3000.0);
++  endtask
++
++  task map_slip_trials();
 +    int identity  [LANES] = '{0, 1, 2, 3, 4, 5, 6, 7};
 +    int onto_four [LANES] = '{0, 1, 2, 4, 4, 5, 6, 7};
 +    int both_onto [LANES] = '{0, 1, 2, 4, 4, 5, 4, 7};
@@ -623,7 +668,9 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +    int offset;
 +    int ignored;
 +    int order;
++    int earlier_failures;
 +
++    earlier_failures = failures;
 +    foreach (main_hits[i]) begin
 +      main_hits[i] = 0;
 +      reverse_hits[i] = 0;
@@ -631,25 +678,20 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +      check_hits[i] = 0;
 +    end
 +    foreach (trials[i]) trials[i] = 0;
-+    keep_words = 1;
-+    bring_up();
-+    wait_locks(8'hFF, 3000.0, "start");
-+    probe_keys(8'hFF);
-+    drain(3000.0);
 +    foreach (source_key[p]) source_key[p] = tracker[p].key;
 +    set_check(3, make_check(5, 2, 1));
 +    set_check(6, make_check(5, 2, 1));
 +    map_trial("calibration", identity, 8'h00, 0, ignored);
-+    if (failures > 0) return;
++    if (failures > earlier_failures) return;
 +
 +    // MAIN CASE
 +    while (trials[0] < 40 && missed(main_hits, 4) != "") begin
 +      map_trial("main", onto_four, 8'h08, next_target(main_hits, 4), offset);
 +      tally(main_hits, offset);
 +      trials[0]++;
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +      map_trial("main return", identity, 8'h00, 0, ignored);
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +    end
 +    if (missed(main_hits, 4) != "")
 +      fail($sformatf("main: offsets%s never hit in %0d trials", missed(main_hits, 4), trials[0]));
@@ -657,11 +699,11 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +    // REVERSE CASE
 +    while (trials[1] < 40 && missed(reverse_hits, 4) != "") begin
 +      map_trial("reverse setup", onto_four, 8'h00, 0, ignored);
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +      map_trial("reverse", identity, 8'h08, next_target(reverse_hits, 4), offset);
 +      tally(reverse_hits, offset);
 +      trials[1]++;
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +    end
 +    if (missed(reverse_hits, 4) != "")
 +      fail($sformatf("reverse: offsets%s never hit in %0d trials", missed(reverse_hits, 4), trials[1]));
@@ -671,9 +713,9 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +      map_trial("duplicate", both_onto, 8'h48, next_target(double_hits, 1), offset);
 +      tally(double_hits, offset);
 +      trials[2]++;
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +      map_trial("duplicate return", identity, 8'h00, 0, ignored);
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +    end
 +    if (missed(double_hits, 1) != "")
 +      fail($sformatf("duplicate: offsets%s never hit in %0d trials", missed(double_hits, 1), trials[2]));
@@ -685,7 +727,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
 +      slip_trial("check", 1'b1, make_check(order, 2, 1), 3, 8'h08, next_target(check_hits, 2), 3, offset);
 +      tally(check_hits, offset);
 +      trials[3]++;
-+      if (failures > 0) return;
++      if (failures > earlier_failures) return;
 +    end
 +    if (missed(check_hits, 2) != "")
 +      fail($sformatf("check: offsets%s never hit in %0d trials", missed(check_hits, 2), trials[3]));
@@ -705,7 +747,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
    // RESETS
    task test_resets();
      bit [31:0]    value;
-@@ -2332,6 +2813,7 @@
+@@ -2332,6 +2841,7 @@
        "stream":     test_stream();
        "logfill":    test_logfill();
        "idle_loss":  test_idle_loss();
@@ -713,7 +755,7 @@ diff -ru a/tb/ripple_lm_tb.sv b/tb/ripple_lm_tb.sv
        "resets":     test_resets();
        "min_resets": test_min_resets();
        "ring":       test_ring();
-@@ -2489,6 +2971,7 @@
+@@ -2489,6 +2999,7 @@
    always @(posedge clk_rx) begin : phy_rising
      int delay_ps;
      bench.rx_cycle++;

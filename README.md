@@ -16,7 +16,7 @@ trees drawn over them.
 
 ## Release 1.1
 
-Release 1.1 is commit 21b50bf, tagged release-1.1. It takes the supply grid and its pins out of the 4 um keep-out along the
+Release 1.1 is commit 21b50bf. It takes the supply grid and its pins out of the 4 um keep-out along the
 notch edges, which the requirements keep free of pins because of the PLL's supply noise. In release 1.0 the
 M8 and M9 straps and the VDD and VSS pins on them ran to 0.53 um of the edges, and supply wiring on M2 to
 M7 came within 4 um as well.
@@ -54,7 +54,7 @@ corner before and after the cut are in the run record.
 
 ## Release 1.0
 
-Release 1.0 is commit 14bc535, tagged release-1.0. `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a
+Release 1.0 is commit 14bc535. `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a
 clean checkout of that commit with `build/` linked to an empty folder, in 1 h 58 min on 8 threads (12.9 GB
 peak). Sign-off gave **SIGNOFF PASS** at ripple_lm with `--release` (30 checks passed, the lock, the record
 and the die_area_um2 goal among them, nothing pending), and all 14 steps of the target passed, the 13 own
