@@ -236,7 +236,10 @@ Views
 
 The chip takes the block from the views below. ``make views`` writes them from the final database and its
 SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views`` checks
-them against the RTL ports and the final database.
+them against the RTL ports and the final database. Release 1.2's views come from the slip ECO's database:
+``make slip-check-views`` writes them into build/ripple_lm/slip_views and checks them the same way. The
+ECO changes no port, pin or supply shape, so the LEF, the pin table and the pin side of every view stay as
+release 1.1 has them.
 
 .. list-table::
    :header-rows: 1

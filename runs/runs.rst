@@ -188,3 +188,25 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - identical to route-r11 and notch-r1, SIGNOFF PASS with --release, 14 of 14 steps
      - :doc:`11_notch_eco`
+   * - slip-r1
+     - 98aaf8d less the trunk copy
+     - slip ECO on notch-r1's database
+     - +7.8 (flow, all corners)
+     - 0
+     - +7.3 (flow, all corners)
+     - 0
+     - 0
+     - 21 cells added, 8 removed; the router dropped the TAPER flag on the 117 clock trunk nets, and
+       `[frozen]` failed on their M2 wires
+     - :doc:`12_slip_eco`
+   * - slip-r2
+     - 98aaf8d
+     - slip ECO with the trunk wires copied back
+     - +18.1 (func, sign-off)
+     - 0
+     - +5.7 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - `[frozen]` and equivalence pass; the recording run failed only the design check (13 bench runs,
+       at most 12)
+     - :doc:`12_slip_eco`

@@ -8,11 +8,38 @@ read out over AXI4-Stream. Configuration goes over a byte-wide register ring. Th
 `ripple_lm`, in ASAP7 at 1.107 GHz (clk_rx), with clk_sys at 1.0 GHz, clk_ring at 200 MHz and clk_scan at
 100 MHz, in the modes func, shift and capture.
 
-![Final routed layout of run route-r10](runs/route_r10_layout.png)
+![Released layout, slip ECO database of run slip-r2](runs/slip_r2_layout.png)
 
-The picture is the final routed layout of run route-r10: the L outline with the PLL's notch and its keep-out
-(hatched), the twelve RAMs in grey, the cells coloured by unit, and the clk_rx, clk_sys and ring/scan clock
-trees drawn over them.
+The picture is the released layout, the slip ECO's database of run slip-r2: the L outline with the PLL's
+notch and its keep-out (hatched), the twelve RAMs in grey, the cells coloured by unit, and the clk_rx,
+clk_sys and ring/scan clock trees drawn over them.
+
+## Release 1.2
+
+Release 1.2 closes the last open finding of the design review (RV-5). A slip request that a check unit
+sent in the first cycle of a LANE_MAP write that moved it went through the new map and moved the new
+source, so a locked unit reading that source lost lock. The interface specification now rules on every
+cycle round a map write (Lane processing, Slip requests across a map write): the request of a moved unit's
+last compare before the write is dropped, and the CHECK-write rule stands as it was.
+
+The change is a functional ECO on release 1.1's routed database, as the requirements set it out
+([runs/12_slip_eco.rst](runs/12_slip_eco.rst)). The RTL, model and bench stay frozen, and eco/slip/ holds
+the change as patches that `make slip-eco` applies to a copy.
+
+- The RTL patch adds no flop: rx_regs forms a move term for each lane, and lane_check registers its slip
+  only without it. The bench patch adds the map_slip trials (moves onto and off a locked lane's source, a
+  duplicate entry and a CHECK write, each swept over the cycles round the slip) and aims the restart trial
+  at the slip cycle too. Release 1.1's RTL fails them (eco/slip/release_1_1_bench.txt), the patched RTL
+  passes every run.
+- The ECO stage finds the changed register inputs by simulation and proves every other one unchanged with
+  z3 (8 slip registers changed, 23,404 inputs proved equal). It adds 21 cells and removes 8, places the new
+  ones in fill near their cones without moving any other cell, and routes only the changed nets. The router
+  moved 5 other nets, which are listed, and the clock trunks keep their wires.
+- signoff/ripple_lm_slip.toml includes the locked limits, and its `[frozen]` table against release 1.1's
+  database passes with cells added 21, removed 8, resized 0, moved 0 and nets rerouted 78, the bounds of
+  its own goals. Equivalence of the ECO netlist with the patched RTL's synthesis passes.
+- `make signoff` now judges both releases, each with its configuration, and runs every own check a second
+  time on the ECO's database and the patched RTL.
 
 ## Release 1.1
 
@@ -112,6 +139,10 @@ final stage is identical to route-r11's. Each row names its run. Slack rests on 
 
 ## Closed and open
 
+Closed in release 1.2: the slip that met a lane map write (design review, RV-5), by the specification's
+ruling, the bench's map_slip trials and the slip ECO, with `[frozen]` and equivalence passing against
+release 1.1's database (runs/12).
+
 Closed in release 1.1: the supply grid and its pins keep 4 um from both notch edges, by the metal-only
 notch ECO, with `[frozen]` passing against release 1.0's final database (runs/11).
 
@@ -125,14 +156,13 @@ bench, the bench at RECORDS_PER_CYCLE 3 and 4, the power sources check and the v
 
 Both fast trees read within 10 ps of 350 ps at SS on the extracted layout (354.5 ps on clk_rx and
 344.1 ps on clk_sys, where route-r8 read 338.1 and 365.9), since each root chain now aims from its own
-tree's extraction ratio (runs/09). An ECO that routes only the changed nets was
-tried and dropped (runs/09): it stalled at 16 shorts against unchanged wires, so the ECO stage still routes
-every signal net again.
+tree's extraction ratio (runs/09). In release 1.0 an ECO that routes only the changed nets was tried and
+dropped (runs/09): it stalled at 16 shorts against unchanged wires, so the hold ECO stage still routes
+every signal net again. The slip ECO of release 1.2 routes only its changed nets, and the router cleared
+its own violations by moving 5 other nets (runs/12).
 
-Open:
-
-- A slip sent in the same cycle as a lane map write goes to the lane's new source (design review, Open
-  finding). The specification does not rule on it, the RTL is frozen, and the bench avoids the case.
+Open: nothing. signoff/pending is empty, and no limit of the locked limits file was found to misstate the
+requirements.
 
 Weaknesses:
 
@@ -145,10 +175,22 @@ Weaknesses:
   horizontal notch edge (runs/11).
 - The grid script still draws the straps to the edges, and the notch ECO cuts them afterwards. The next
   full build must fold the cut into the grid (plan, Power grid).
-- Hold margins are thin at FF: +2.1 ps in shift and +6.0 ps in func and capture. The worst endpoints
+- Hold margins are thin at FF: +2.1 ps in shift and +5.7 ps in func and capture (release 1.2). The worst endpoints
   start at scan_in and rx_data ports, so they rest on the port budgets. No RAM pin is among the ten worst
   of any mode, but every path rests on the RAMs' typical-only views (runs/10).
-- The ECO stage routes every signal net again, about 25 minutes of a run.
+- The hold ECO stage of release 1.0 routes every signal net again, about 25 minutes of a run.
+- Input budgets take a -reference_pin at the register nearest the tree's mean arrival. In release 1.2 the
+  mean moved by 0.01 ps and the chosen register changed to one clocked 4.9 ps earlier, so the hold of the
+  rx_data inputs at SS reads 4.9 ps lower (+7.9 ps in func at rx_data_1[19], from +12.8) with no path
+  changed (runs/12).
+- The slip patch script matches registers, RAMs, clock gates and ports by name and cannot add a register.
+  Its random simulation alone missed lane 7, and the z3 proof found it (runs/12).
+- The slip ECO places its cells by its own search for free sites and runs no legalizer, so no other cell
+  can move. The router rewrites every wire of the clock trunks' non-default rule without its TAPER flags,
+  and the stage copies those 117 wires back from the start database.
+- The map_slip trials run inside the idle_loss run after a second reset, because sign-off allows the bench
+  twelve runs.
+- The views check holds the ports to rtl/ripple_lm.sv, not to the patched copy. The ECO changes no port.
 - Survivor 16 of sign-off's mutants (the timestamp's carry into bit 36) is caught only by `make
   bench-carry`, which presets the counter by a force in a wrapper, because sign-off's bench may not reach
   inside the design and no run from reset reaches 2^36 cycles. Sign-off still lists it.
@@ -176,12 +218,15 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, own checks, synthesis, placement, floorplan check, early sign-off, scan shift on the placed netlist |
+| `make ci` | the test command: bench, coverage and mutants of both configurations, own checks on the RTL and the patched copy, the patch script's bad inputs, synthesis, placement, floorplan check, early sign-off, scan shift on the placed netlist |
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
 | `make notch-eco` | the metal-only ECO that cuts the supply wiring back from the notch, on the final database |
-| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run and every own check; passes only on SIGNOFF PASS (`SIGNOFF_ARGS=--release` passes options to the run; `--record` needs a run of its own) |
+| `make slip-eco` | release 1.2's functional ECO on the notch ECO's database, from the patches in eco/slip |
+| `make slip-check-views` | release 1.2's hand-off views, from the slip ECO's database, in `build/ripple_lm/slip_views`, and their check |
+| `make slip-bench-records` | the patched bench at RECORDS_PER_CYCLE 3 and 4, from the patched copy (also `slip-bench-carry`, `slip-reset-x`, `slip-scan-shift`, `slip-occ-gate`, `slip-check-clocks`, `slip-check-cells`, `slip-check-floorplan`, `slip-check-power-sources`, `slip-notch-table`) |
+| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run of both releases' configurations and every own check, on both databases; passes only on SIGNOFF PASS of both (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
 | `make check-views` | checks every view against the RTL ports and the notch ECO database, with the notch keep-out for every pin and supply shape |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
@@ -190,7 +235,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make bench-records` | the whole top-level bench at RECORDS_PER_CYCLE 3 and 4 |
 | `make bench-carry` | the timestamp's carry into bit 36, from a preset count |
 | `make doc-tables RUN=name` | the scan chain and clock tables of the integration notes, from the final database and the clock check |
-| `make layout-picture` | the picture of the final routed layout |
+| `make layout-picture` | the picture of the released layout (`PICTURE_DB` names another database) |
 | `make notch-picture` | the upper supply layers at the notch corner (`NOTCH_STAGE=final` for release 1.0) |
 | `make notch-table RUN=name` | the Notch table of the integration notes, from the notch ECO database |
 | `make clock-phases RUN=name` | the duty-cycle tables of the integration notes, at SS and FF |
