@@ -48,3 +48,28 @@ notch-table:
 	  > $(DOC_WORK)/notch_shapes.log 2>&1 \
 	  || { tail -20 $(DOC_WORK)/notch_shapes.log; false; }
 	python3 scripts/notch_table.py --run $(RUN) --facts $(DOC_WORK)/notch_shapes.txt --out $(NOTCH_TABLE_OUT)
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# The cells and nets that the slip ECO changed, from the DEF of both
+# databases, and the before-and-after table of the run record, from one
+# make signoff that judged both releases.
+SLIP_CHANGES  := $(BUILD)/slip/changes.rpt
+SLIP_COMPARE  ?= runs/12_slip_compare.rst
+STEP_LOGS     ?= build/signoff_steps
+
+.PHONY: slip-changes slip-compare
+
+slip-changes:
+	@for file in $(NOTCH_DB:.odb=.def) $(SLIP_DB:.odb=.def); do \
+	  test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
+	done
+	python3 scripts/slip_changes.py --before $(NOTCH_DB:.odb=.def) --after $(SLIP_DB:.odb=.def) --out $(SLIP_CHANGES)
+
+slip-compare: slip-changes
+	@test -n "$(RUN)" || { echo "RUN must name the run that judged both releases, as in RUN=route-r13" >&2; false; }
+	python3 scripts/release_compare.py \
+	  --before-run "$(RUN), release 1.1" --before-report build/signoff/ripple_lm/report.json \
+	  --before-clocks $(STEP_LOGS)/clocks.log --before-cells $(STEP_LOGS)/cells.log \
+	  --after-run "$(RUN), release 1.2" --after-report build/signoff/ripple_lm_slip/report.json \
+	  --after-clocks $(STEP_LOGS)/slip_clocks.log --after-cells $(STEP_LOGS)/slip_cells.log \
+	  --changes $(SLIP_CHANGES) --out $(SLIP_COMPARE)

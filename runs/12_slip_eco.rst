@@ -100,6 +100,46 @@ keeps the netlist, placement, base layers, clock tree, ports, pins, pin order, o
 M1 to M9 but for the listed changes. Its goals bound the patch at what it needs: cells added 21, removed 8,
 resized 0, moved 0, nets rerouted 78.
 
-- equiv, against the patched synthesis, passes (6 of 6 items).
+The recording run on slip-r2 failed one check, the design's::
+
+    FAIL  design       13 of 14 items passed, 166 s
+            fail bench/runs: 13 runs (at most 12)
+
+Sign-off allows the bench twelve runs. The map_slip trials now follow the restart trial inside
+``+test=idle_loss +seed=8``, after a second reset, and ``+test=map_slip`` still runs them alone. With that,
+``signoff run signoff/ripple_lm_slip.toml --release`` on slip-r2 gave SIGNOFF PASS (31 checks passed, the
+record among them, nothing pending), in 22 minutes. Among its checks:
+
+- equiv, against the patched synthesis, passes (6 of 6 items), and rtl, against the patched RTL, passes.
 - ``[frozen]`` passes (26 of 26 items) with cells added 21, removed 8, resized 0, moved 0 and nets
-  rerouted 78.
+  rerouted 78, and the five goals pass.
+- The bench (12 runs), coverage (99.46% of lines, 99.05% of branches), mutants (29 of 30, 20 of 20), gate
+  simulation of both netlists, crossings, DRC (58 windows), LVS, routing, the grid and IR drop (2.218% on
+  VSS, unchanged) pass.
+
+Every own check passes on the ECO's database and the patched copy: the unit and reset checks, the bench
+carry and the bench at RECORDS_PER_CYCLE 3 and 4, scan shift and the OCC check on the ECO's netlist, the
+floorplan check (region densities printed, not judged, since their limit holds at placement), cells,
+power sources, clocks, the views and their check, and the Notch table, which equals release 1.1's.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Clock insertion and skew are unchanged to 0.1 ps, and so is IR drop. Setup at SS improves by 1.1 ps and
+hold at SS in func reads 4.9 ps lower, at rx_data_1[19]. That path did not change. The SDC gives the input
+budgets a -reference_pin at the register nearest the tree's mean arrival, the mean moved by 0.01 ps, and
+the chosen register changed from u_lane[6].u_deskew/word_out[1]_reg (clock at 798.3 ps) to
+u_counters[5].u_unit/errors_snap[20]_reg (793.4 ps), so every input's hold at SS moved with it.
+
+.. include:: 12_slip_compare.rst
+
+The full list of changed cells and nets is in 12_slip_changes.txt.
+
+Not checked
+-----------
+
+- DRC samples 58 of 289 windows. The recording and release runs on slip-r2 drew windows that hold 2 of the
+  21 new cells.
+- The map_slip trials run inside one run after a second reset, so their timestamps restart.
+- The views check holds the ports to rtl/ripple_lm.sv rather than to the patched copy. The patch changes
+  no port.

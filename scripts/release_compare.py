@@ -78,7 +78,8 @@ def main():
     for mode in ("func", "shift", "capture"):
         slack("setup", mode)
         slack("hold", mode)
-    rows.append(("static IR drop, worst rail (%)", *(f"{data['ir_drop_pct']:.3f}" for data in (before, after))))
+    rows.append(("static IR drop, worst rail at SS", *(f"{data['ir_drop_pct']:.3f}% ({data['ir_drop_mv']:.1f} mV)"
+                                                        for data in (before, after))))
 
     for clock, tree in (("clk_rx", "rx"), ("clk_sys", "sys"), ("clk_ring", "ring")):
         values = []
@@ -96,7 +97,8 @@ def main():
         rows.append((title, *(f"{data[name]:,.1f}" if isinstance(data[name], float) and not data[name].is_integer()
                               else f"{int(data[name]):,}" for data in (before, after))))
     for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
-        rows.append((f"{name.replace('_', ' ')} ([frozen])", *(f"{int(data[name])}" for data in (before, after))))
+        rows.append((f"{name.replace('_', ' ')} ([frozen], against each release's start)",
+                     *(f"{int(data[name])}" for data in (before, after))))
 
     summary = [line for line in changes.splitlines() if re.match(r"^(cells|nets|special)", line)]
     if len(summary) < 8:

@@ -101,41 +101,42 @@ documents.
 
 ## Targets and results
 
-Layout figures are from run notch-r1, the notch ECO of release 1.1 on the final database of route-r11, and
-its sign-off recording run. Figures that the ECO cannot change (bench, coverage, mutants, synthesis and the
-checks on RTL) are from route-r10 at commit a881cf2 and its sign-off run signoff-10, whose layout up to the
-final stage is identical to route-r11's. Each row names its run. Slack rests on typical-only RAM views with a
-10% derate and is an estimate.
+Release 1.2's layout figures are from run slip-r2, the slip ECO on notch-r1's database, and its sign-off
+release run (SIGNOFF PASS, 31 checks). Function figures come from the same run, on the patched RTL and
+bench. Each row names its run, and release 1.1's figures are in runs/12 beside them. Slack rests on
+typical-only RAM views with a 10% derate and is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| compared bits per clk_rx cycle | 384 | 384 | bench workload, signoff-10 | met |
-| size | about 50,000 cells | 50,047 logic cells (54,900 with buffers and ties) | synthesis of route-r10 | met |
-| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the whole bench passes at 3 and 4 (24 of 24 runs) | `make bench-records` at a881cf2 (CI) | met |
-| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | notch-r1 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +17.0 / +88.5 / +123.5 ps | notch-r1 | met |
-| hold, func, SS / TT / FF | slack >= 0 | +12.8 / +10.4 / +6.0 ps | notch-r1 | met |
-| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +15.8 / +8.3 / +2.1 ps (SS / TT / FF) | notch-r1 | met |
-| setup and hold, capture | slack >= 0 | setup +17.0 ps, hold +12.8 / +10.4 / +6.0 ps (SS / TT / FF) | notch-r1 | met |
-| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | signoff-10 | met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | scripts/check_clocks.tcl in route-r12 | met |
-| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | scripts/check_clocks.tcl in route-r12 | met |
-| starting utilization over the L | 53% | 52.99% | placement of route-r10 | met |
-| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r12 | met |
-| SLVT share | at most 28% of cells | 4.01% | scripts/check_cells.tcl in route-r12 | met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um (0.53 um in release 1.0) | `make check-views` in notch-r1 | met |
-| signal layers | M1 to M7 | routing check passes, 0 router violations | signoff-10 | met |
-| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, at the landing points of the cut grid; unchanged from release 1.0 | notch-r1 | met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); final netlist with SDF at SS and FF: passes (696 triggers, 1,135 tree leaves) | tests/occ_check, `make occ-check-final` in route-r12 | met |
-| reset four-state check | no unknown control output | passes | tests/reset_x in route-r12 | met in RTL simulation |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff-10 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | signoff-10 | met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the final netlist | `make scan-shift-final` in route-r12 | met |
-| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | notch-r1 | met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | signoff-10 | met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | `make check-views` in notch-r1 | met |
+| compared bits per clk_rx cycle | 384 | 384 | bench workload, slip-r2 | met |
+| size | about 50,000 cells | 49,997 logic cells (54,806 with buffers and ties) | synthesis of the patched copy, slip-r2 | met |
+| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the patched bench passes at 3 and 4 (24 of 24 runs) | `make slip-bench-records` on slip-r2 | met |
+| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | slip-r2 | met |
+| setup, func, SS / TT / FF | slack >= 0 | +18.1 / +89.3 / +123.5 ps | slip-r2 | met |
+| hold, func, SS / TT / FF | slack >= 0 | +7.9 / +10.4 / +5.7 ps | slip-r2 | met |
+| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +14.0 / +8.3 / +2.1 ps (SS / TT / FF) | slip-r2 | met |
+| setup and hold, capture | slack >= 0 | setup +18.1 ps, hold +7.9 / +10.4 / +5.7 ps (SS / TT / FF) | slip-r2 | met |
+| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | slip-r2 | met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | `make slip-check-clocks` on slip-r2 | met |
+| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | `make slip-check-clocks` on slip-r2 | met |
+| starting utilization over the L | 53% | 52.99% | placement of route-r10 (unchanged since) | met |
+| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r12 (placement unchanged by the ECO) | met |
+| SLVT share | at most 28% of cells | 4.01% | `make slip-check-cells` on slip-r2 | met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um | `make slip-check-views` on slip-r2 | met |
+| signal layers | M1 to M7 | routing check passes, 0 router violations | slip-r2 | met |
+| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, unchanged from release 1.1 | slip-r2 | met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); ECO netlist with SDF at SS and FF: passes | tests/occ_check, `make slip-occ-gate` on slip-r2 | met |
+| reset four-state check | no unknown control output | passes on the patched RTL | `make slip-reset-x` | met in RTL simulation |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | slip-r2 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | slip-r2 | met |
+| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the ECO netlist | `make slip-scan-shift` on slip-r2 | met |
+| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | slip-r2 | met |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | slip-r2 | met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the slip ECO database; views check passes | `make slip-check-views` on slip-r2 | met |
+| slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's | slip-r2 | met |
+| functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass | slip-r2 | met |
 | metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes | notch-r1 | met |
-| every mode passes sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks) on notch-r1, and with `--release` in the clean `make signoff` route-r12; release 1.0: route-r11 | notch-r1, route-r12 | met |
+| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) on slip-r2; release 1.1: notch-r1 and route-r12; release 1.0: route-r11 | slip-r2 | met |
 
 ## Closed and open
 
