@@ -108,7 +108,8 @@ The recording run on slip-r2 failed one check, the design's::
 Sign-off allows the bench twelve runs. The map_slip trials now follow the restart trial inside
 ``+test=idle_loss +seed=8``, after a second reset, and ``+test=map_slip`` still runs them alone. With that,
 ``signoff run signoff/ripple_lm_slip.toml --release`` on slip-r2 gave SIGNOFF PASS (31 checks passed, the
-record among them, nothing pending), in 22 minutes. Among its checks:
+record among them, nothing pending), in 22 minutes, and a second ``--record`` run gave SIGNOFF PASS (30
+checks) and wrote the same figures to runs/signoff.csv. Among the checks:
 
 - equiv, against the patched synthesis, passes (6 of 6 items), and rtl, against the patched RTL, passes.
 - ``[frozen]`` passes (26 of 26 items) with cells added 21, removed 8, resized 0, moved 0 and nets

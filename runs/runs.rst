@@ -207,6 +207,7 @@ views with a 10% derate, so every slack here is an estimate.
      - +5.7 (func), +2.1 (shift), at FF
      - 0
      - 0
-     - `[frozen]` and equivalence pass; the recording run failed only the design check (13 bench runs,
-       at most 12)
+     - `[frozen]` and equivalence pass; the first recording run failed only the design check (13 bench
+       runs, at most 12); after the bench fold SIGNOFF PASS with --release (31 checks) and with --record
+       (30 checks)
      - :doc:`12_slip_eco`

@@ -136,7 +136,7 @@ typical-only RAM views with a 10% derate and is an estimate.
 | slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's | slip-r2 | met |
 | functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass | slip-r2 | met |
 | metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes | notch-r1 | met |
-| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) on slip-r2; release 1.1: notch-r1 and route-r12; release 1.0: route-r11 | slip-r2 | met |
+| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2; release 1.1: notch-r1 and route-r12; release 1.0: route-r11 | slip-r2 | met |
 
 ## Closed and open
 
