@@ -88,8 +88,8 @@ From build/ripple_lm/slip_eco/changes.rpt (scripts/slip_changes.py, notch ECO DE
 
 The 5 nets that the router moved are locked[2], u_check[1].u_unit/_0772_, u_check[5].u_unit/_0003_,
 u_check[6].u_unit/_0033_ and u_check[7].u_unit/_0749_. They are listed, with every other changed cell and
-net, under ``[frozen]`` except in signoff/ripple_lm_slip.toml. The stage took about 13 minutes on 8
-threads, 9 of them in detailed routing.
+net, under ``[frozen]`` except in signoff/ripple_lm_slip.toml. In route-r13 the stage took 14 minutes on 8
+threads, most of it in detailed routing, after 51 s of synthesis and 27 s for the patch.
 
 Sign-off
 --------
@@ -139,8 +139,9 @@ The full list of changed cells and nets is in 12_slip_changes.txt.
 Not checked
 -----------
 
-- DRC samples 58 of 289 windows. The recording and release runs on slip-r2 drew windows that hold 2 of the
-  21 new cells.
+- DRC samples 58 of 289 windows. The release run on slip-r2 drew windows that hold 2 of the 21 new cells.
+  Eight more draws (``--only drc --seed`` 1 to 8, all passing) ran the deck on windows that hold 20 of
+  them. The window of slip_eco_8, an AO22 at (61.2, 67.8) um, was never drawn.
 - The map_slip trials run inside one run after a second reset, so their timestamps restart.
 - The views check holds the ports to rtl/ripple_lm.sv rather than to the patched copy. The patch changes
   no port.

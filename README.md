@@ -173,7 +173,8 @@ Weaknesses:
   would need a new route.
 - Sign-off's DRC deck samples 58 of the 289 windows of 10 um. Over nine draws (the recording run and
   `--seed` 1 to 8, all passing) it ran on every window along the cut ends but one, at x 109 to 119 on the
-  horizontal notch edge (runs/11).
+  horizontal notch edge (runs/11). On the slip ECO, nine draws (the release run and `--seed` 1 to 8, all
+  passing) covered 20 of the 21 new cells; the window of slip_eco_8 was never drawn (runs/12).
 - The grid script still draws the straps to the edges, and the notch ECO cuts them afterwards. The next
   full build must fold the cut into the grid (plan, Power grid).
 - Hold margins are thin at FF: +2.1 ps in shift and +5.7 ps in func and capture (release 1.2). The worst endpoints
