@@ -1,11 +1,11 @@
-.. Written by scripts/release_compare.py from the sign-off, clock and cell checks of runs notch-r1 and slip-r2.
+.. Written by scripts/release_compare.py from the sign-off, clock and cell checks of runs route-r13, release 1.1 and route-r13, release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - notch-r1
-     - slip-r2
+     - route-r13, release 1.1
+     - route-r13, release 1.2
    * - setup slack, func, SS / TT / FF (ps)
      - +17.0 / +88.5 / +123.5
      - +18.1 / +89.3 / +123.5

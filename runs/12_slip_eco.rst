@@ -123,10 +123,25 @@ carry and the bench at RECORDS_PER_CYCLE 3 and 4, scan shift and the OCC check o
 floorplan check (region densities printed, not judged, since their limit holds at placement), cells,
 power sources, clocks, the views and their check, and the Notch table, which equals release 1.1's.
 
+Clean run
+---------
+
+Run route-r13 is one ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout of 57b6fb3, with
+build/ linked to an empty folder. It took 3 h 26 min on 8 threads. It built every stage of release 1.0, the
+notch ECO and the slip ECO. Every database up to the notch ECO equals route-r12's, and the slip ECO's plan,
+database and DEF equal slip-r2's. Its last lines::
+
+    pass  signoff (800 s)
+            SIGNOFF PASS ripple_lm: 31 passed; not applicable: antenna, rebuilt, levels
+    pass  slip_signoff (896 s)
+            SIGNOFF PASS ripple_lm_slip: 31 passed; not applicable: antenna, rebuilt, levels
+    27 passed, 0 failed
+
 Release 1.1 against release 1.2
 -------------------------------
 
-Clock insertion and skew are unchanged to 0.1 ps, and so is IR drop. Setup at SS improves by 1.1 ps and
+The table comes from route-r13, which judged both releases in one build, and equals the same comparison of
+notch-r1 with slip-r2. Clock insertion and skew are unchanged to 0.1 ps, and so is IR drop. Setup at SS improves by 1.1 ps and
 hold at SS in func reads 4.9 ps lower, at rx_data_1[19]. That path did not change. The SDC gives the input
 budgets a -reference_pin at the register nearest the tree's mean arrival, the mean moved by 0.01 ps, and
 the chosen register changed from u_lane[6].u_deskew/word_out[1]_reg (clock at 798.3 ps) to

@@ -211,3 +211,14 @@ views with a 10% derate, so every slack here is an estimate.
        runs, at most 12); after the bench fold SIGNOFF PASS with --release (31 checks) and with --record
        (30 checks)
      - :doc:`12_slip_eco`
+   * - route-r13
+     - 57b6fb3
+     - GDS and views of both releases, clean `make signoff` with --release
+     - +18.1 (func, sign-off, release 1.2)
+     - 0
+     - +5.7 (func), +2.1 (shift), at FF
+     - 0
+     - 0
+     - identical to route-r12 up to the notch ECO and to slip-r2 after; SIGNOFF PASS with --release in
+       both configurations, 27 of 27 steps, 3 h 26 min
+     - :doc:`12_slip_eco`

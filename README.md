@@ -41,6 +41,17 @@ the change as patches that `make slip-eco` applies to a copy.
 - `make signoff` now judges both releases, each with its configuration, and runs every own check a second
   time on the ECO's database and the patched RTL.
 
+Release 1.2 is commit 57b6fb3. Run slip-r2 is the slip ECO on notch-r1's database: `signoff run
+signoff/ripple_lm_slip.toml --release` gave SIGNOFF PASS (31 checks, nothing pending), and a `--record`
+run gave SIGNOFF PASS (30 checks). `make signoff THREADS=8 SIGNOFF_ARGS=--release` then ran once, end to
+end, from a clean checkout of 57b6fb3 with `build/` linked to an empty folder (run route-r13, 3 h 26 min on
+8 threads). It built release 1.0's stages, the notch ECO and the slip ECO, and gave **SIGNOFF PASS** with
+`--release` in both configurations (31 checks each, nothing pending), and all 27 steps of the target
+passed, the 25 own checks on both databases among them. Its databases equal route-r12's up to the notch
+ECO, and its slip ECO database equals slip-r2's byte for byte. CI passed at 9508c75 (18 of 18 steps). The
+commits after 57b6fb3 change the README, the run records, the generated tables and the scripts that
+generate them.
+
 ## Release 1.1
 
 Release 1.1 is commit 21b50bf. It takes the supply grid and its pins out of the 4 um keep-out along the
@@ -103,7 +114,8 @@ documents.
 
 Release 1.2's layout figures are from run slip-r2, the slip ECO on notch-r1's database, and its sign-off
 release run (SIGNOFF PASS, 31 checks). Function figures come from the same run, on the patched RTL and
-bench. Each row names its run, and release 1.1's figures are in runs/12 beside them. Slack rests on
+bench. The clean release run route-r13 gave the same figures in both configurations (runs/12). Each row
+names its run, and release 1.1's figures are in runs/12 beside them. Slack rests on
 typical-only RAM views with a 10% derate and is an estimate.
 
 | target | specification | measured | run | state |
@@ -136,7 +148,7 @@ typical-only RAM views with a 10% derate and is an estimate.
 | slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's | slip-r2 | met |
 | functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass | slip-r2 | met |
 | metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes | notch-r1 | met |
-| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2; release 1.1: notch-r1 and route-r12; release 1.0: route-r11 | slip-r2 | met |
+| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2, and with `--release` in both configurations in the clean `make signoff` route-r13 (27 of 27 steps); release 1.1: notch-r1, route-r12 and route-r13; release 1.0: route-r11 | slip-r2, route-r13 | met |
 
 ## Closed and open
 
