@@ -128,9 +128,10 @@ scratch run of the top-level bench after release 1.0.
      - Release 1.2: a slip from the last compare before a map write that moves its unit is dropped, and
        no physical lane takes it. The interface specification gives the outcome for every cycle around the
        write. The change is a functional ECO on release 1.1's routed database and adds no flop.
-     - '+test=map_slip' (lane 3 moved onto and off a locked lane's source, two lanes moved onto one source,
-       and a CHECK write, each with the write swept over the cycles round lane 3's slip), the restart trial
-       of '+test=idle_loss' (writes on lane 3's slip and seed cycles). Release 1.1's RTL fails both.
+     - The map_slip trials in '+test=idle_loss', also alone as '+test=map_slip' (lane 3 moved onto and off a
+       locked lane's source, two lanes moved onto one source, and a CHECK write, each with the write swept
+       over the cycles round lane 3's slip), and the restart trial of '+test=idle_loss' (writes on lane 3's
+       slip and seed cycles). Release 1.1's RTL fails both.
 
 Closed findings
 ---------------
