@@ -48,7 +48,7 @@ end, from a clean checkout of 57b6fb3 with `build/` linked to an empty folder (r
 8 threads). It built release 1.0's stages, the notch ECO and the slip ECO, and gave **SIGNOFF PASS** with
 `--release` in both configurations (31 checks each, nothing pending), and all 27 steps of the target
 passed, the 25 own checks on both databases among them. Its databases equal route-r12's up to the notch
-ECO, and its slip ECO database equals slip-r2's byte for byte. CI passed at 9508c75 (18 of 18 steps). The
+ECO, and its slip ECO database equals slip-r2's byte for byte. CI passed at 9508c75 and at 17ccba2 (18 of 18 steps, 19 minutes). The
 commits after 57b6fb3 change the README, the run records, the generated tables and the scripts that
 generate them.
 
