@@ -1,8 +1,16 @@
 DESIGN   := ripple_lm
-BUILD    := build/$(DESIGN)
-CONFIG   := signoff/$(DESIGN).toml
+# A speed grade other than release 1.x's (GRADE=56g) builds in a folder of
+# its own and is judged by its own configuration.
+GRADE    ?=
+BUILD    := build/$(DESIGN)$(if $(GRADE),_$(GRADE))
+CONFIG   := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
 # Results repeat exactly only at one thread count, so it is pinned here.
 THREADS  ?= 8
+# A grade builds beside release 1.x in a clean run, on the cores that its 8
+# threads leave free, and repeats exactly only at this count.
+ifneq ($(GRADE),)
+override THREADS := 7
+endif
 export THREADS
 
 YOSYS    ?= yosys
@@ -11,6 +19,10 @@ SIGNOFF  ?= signoff
 
 NETLIST  := $(BUILD)/synth/$(DESIGN).v
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A grade synthesizes the copy that carries release 1.2's patch.
+ifneq ($(GRADE),)
+RTL      := $(addprefix $(BUILD)/slip/src/,$(RTL))
+endif
 SDC      := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .DELETE_ON_ERROR:
@@ -26,6 +38,29 @@ all: synth
 # only at one count.
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null) threads $(THREADS)
 
+# SPEED GRADE
+# The grade's clk_rx period, PHY window and crossing bound are the mode
+# variables of its configuration. The flow gets them in the environment,
+# where the constraint files look for them, and they join every hash.
+ifneq ($(GRADE),)
+grade_var = $(shell python3 scripts/grade_vars.py $(CONFIG) $(1) || echo MISSING)
+export RIPPLE_GRADE      := $(GRADE)
+export RX_PERIOD_PS      := $(call grade_var,RX_PERIOD_PS)
+export PHY_WINDOW_PS     := $(call grade_var,PHY_WINDOW_PS)
+export CROSSING_BOUND_PS := $(call grade_var,CROSSING_BOUND_PS)
+ifneq ($(findstring MISSING,$(RX_PERIOD_PS) $(PHY_WINDOW_PS) $(CROSSING_BOUND_PS)),)
+$(error $(CONFIG) does not give RX_PERIOD_PS, PHY_WINDOW_PS and CROSSING_BOUND_PS alike in every mode)
+endif
+TOOLS += grade $(GRADE) $(RX_PERIOD_PS) $(PHY_WINDOW_PS) $(CROSSING_BOUND_PS)
+
+# The checks of release 1.2's patched copy and database run on the grade's
+# copy and its final database.
+SLIP_CHECK_STAGE := final
+endif
+
+# A stage's own settings for the grade join its hash.
+grade_file = $(if $(GRADE),$(wildcard flow/grade_$(GRADE)/$(1).tcl))
+
 define inputs
 $(1).inputs: FORCE
 	@mkdir -p $$(@D)
@@ -38,8 +73,11 @@ FORCE:
 # SYNTHESIS
 # Synthesis reads only the file list of design.json, and $(RTL) names those
 # files, so a change to the bench's settings there doesn't resynthesize.
-SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/cell_report.tcl
+SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/cell_report.tcl $(call grade_file,synth)
 $(eval $(call inputs,$(NETLIST),$(SYNTH_INPUTS)))
+ifneq ($(GRADE),)
+$(NETLIST).inputs: $(BUILD)/slip/src.applied
+endif
 
 synth: $(NETLIST)
 
@@ -77,6 +115,7 @@ include flow/backend.mk
 include flow/notch_eco.mk
 include flow/slip_eco.mk
 include flow/slip_checks.mk
+include flow/grade.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
@@ -98,8 +137,16 @@ early: $(PLACED)
 ci:
 	scripts/ci.sh
 
-# Sign-off judges release 1.1 (the notch ECO's database) and release 1.2 (the
-# slip ECO's), each with its own configuration. Every check runs to the end,
-# and the target fails if any of them failed.
-signoff: $(NOTCH_DB) $(SLIP_DB) $(SLIP_DESIGN)
+# Sign-off judges release 1.1 (the notch ECO's database), release 1.2 (the
+# slip ECO's) and the 56G grade, each with its own configuration. The grade
+# builds beside release 1.x. Every check runs to the end, and the target
+# fails if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-grade
 	scripts/signoff.sh
+
+.PHONY: signoff-release signoff-grade
+signoff-release: $(NOTCH_DB) $(SLIP_DB) $(SLIP_DESIGN)
+
+signoff-grade:
+	$(MAKE) --no-print-directory GRADE=56g final grade-design

@@ -1,5 +1,20 @@
+# SPEED GRADE
+# The clk_rx period, the PHY window after each clk_rx edge and the bound of
+# the crossings and asynchronous inputs follow the speed grade. A signoff
+# configuration sets them as mode variables, and the flow passes the same
+# values in the environment. Without them the 53G grade of release 1.x
+# stands: 903 ps, 30 to 200 ps and 900 ps.
+proc grade_setting {name default} {
+  if {[info exists ::$name]} { return [set ::$name] }
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+set ::rx_period_ps      [grade_setting RX_PERIOD_PS 903]
+set ::phy_window_ps     [grade_setting PHY_WINDOW_PS {30 200}]
+set ::crossing_bound_ps [grade_setting CROSSING_BOUND_PS 900]
+
 # CLOCKS
-set clock_period(clk_rx)   903
+set clock_period(clk_rx)   $::rx_period_ps
 set clock_period(clk_sys)  1000
 set clock_period(clk_ring) 5000
 set clock_period(clk_scan) 10000

@@ -23,10 +23,10 @@ proc bound_crossing {side registers reason} {
     # check, for the reason that the caller gives.
     if {$side eq "into"} {
       set pins [lmap member $members { get_pins [get_full_name $member]/D }]
-      set_max_delay 900 -ignore_clock_latency -comment $reason -from $others -to $pins
+      set_max_delay $::crossing_bound_ps -ignore_clock_latency -comment $reason -from $others -to $pins
       set_false_path -hold -comment $reason -from $others -to $pins
     } else {
-      set_max_delay 900 -ignore_clock_latency -comment $reason -from $members -to $others
+      set_max_delay $::crossing_bound_ps -ignore_clock_latency -comment $reason -from $members -to $others
       set_false_path -hold -comment $reason -from $members -to $others
     }
   }
@@ -39,11 +39,11 @@ set resets [get_ports {rst_rx_n rst_sys_n rst_ring_n}]
 # synchronizer, and in test it drives the domain's resets directly. The bound
 # keeps its tree within one clk_rx period. The pin has no clock, so it has
 # no hold check.
-set_max_delay 900 -ignore_clock_latency -from $resets
+set_max_delay $::crossing_bound_ps -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # test_capture enters each OCC through a two-flop synchronizer.
-set_max_delay 900 -ignore_clock_latency -from [get_ports test_capture]
+set_max_delay $::crossing_bound_ps -ignore_clock_latency -from [get_ports test_capture]
 set_false_path -hold -from [get_ports test_capture]
 
 # SYNCHRONIZERS

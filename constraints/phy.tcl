@@ -7,9 +7,10 @@ if {$mode eq "shift"} {
   # high (tests/proofs/shift_d.sh proves it from the Liberty function of
   # every scan master). The lanes are bounded as asynchronous inputs, to
   # one clk_rx period like the other asynchronous inputs.
-  set_max_delay 900 -ignore_clock_latency -from $rx_data
+  set_max_delay $::crossing_bound_ps -ignore_clock_latency -from $rx_data
   set_false_path -hold -from $rx_data
 } else {
-  budget input clk_rx 30 200 $rx_data
-  budget input clk_rx 30 200 $rx_data -clock_fall -add_delay
+  lassign $::phy_window_ps window_min window_max
+  budget input clk_rx $window_min $window_max $rx_data
+  budget input clk_rx $window_min $window_max $rx_data -clock_fall -add_delay
 }

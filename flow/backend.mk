@@ -14,7 +14,7 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
 
-$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/clock_tools.tcl flow/cts.tcl flow/cts_test.tcl))
+$(eval $(call inputs,$(CTS_DB),$(PLACE_DB) $(SDC) flow/setup.tcl flow/clock_tools.tcl flow/cts.tcl flow/cts_test.tcl $(call grade_file,cts) $(call grade_file,cts_test)))
 $(CTS_DB).inputs: $(PLACE_DB)
 $(CTS_DB): $(CTS_DB).inputs
 	$(call stage,flow/cts.tcl,cts)
@@ -30,7 +30,7 @@ define test_stage
 	  || { tail -20 $(@D)/cts_$(1).log; false; }
 endef
 
-$(eval $(call inputs,$(ROUTE_DB),$(CTS_DB) $(SDC) flow/setup.tcl flow/route.tcl))
+$(eval $(call inputs,$(ROUTE_DB),$(CTS_DB) $(SDC) flow/setup.tcl flow/route.tcl $(call grade_file,route)))
 $(ROUTE_DB).inputs: $(CTS_DB)
 $(ROUTE_DB): $(ROUTE_DB).inputs
 	$(call stage,flow/route.tcl,route)
@@ -42,7 +42,7 @@ $(ROUTE_DB): $(ROUTE_DB).inputs
 # With no mode the routed database goes on as it is.
 ECO_MODES := shift
 
-$(eval $(call inputs,$(ECO_DB),$(ROUTE_DB) $(SDC) flow/setup.tcl flow/eco.tcl flow/backend.mk))
+$(eval $(call inputs,$(ECO_DB),$(ROUTE_DB) $(SDC) flow/setup.tcl flow/eco.tcl flow/backend.mk $(call grade_file,eco)))
 $(ECO_DB).inputs: $(ROUTE_DB)
 $(ECO_DB): $(ECO_DB).inputs
 	@mkdir -p $(@D)
@@ -60,7 +60,7 @@ $(ECO_DB): $(ECO_DB).inputs
 	cp $$input $@
 
 # The GDS comes from the same session as the final database.
-$(eval $(call inputs,$(FINAL_DB),$(ECO_DB) $(SDC) flow/setup.tcl flow/final.tcl))
+$(eval $(call inputs,$(FINAL_DB),$(ECO_DB) $(SDC) flow/setup.tcl flow/final.tcl $(call grade_file,final)))
 $(FINAL_DB).inputs: $(ECO_DB)
 $(FINAL_DB): $(FINAL_DB).inputs
 	$(call stage,flow/final.tcl,final)

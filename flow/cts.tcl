@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings cts
 source [file join [file dirname [info script]] clock_tools.tcl]
 set_thread_count $::threads
 suppress_message STA 1212
@@ -239,6 +240,8 @@ foreach net [$block getNets] {
 }
 puts "Trunk nets with the double-spacing rule: $trunk_nets"
 
+grade_hook cts_tree
+
 # Legalisation
 detailed_placement
 estimate_parasitics -placement
@@ -262,8 +265,10 @@ report_worst_slack -min
 report_tns
 
 # Setup and hold
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+grade_hook cts_repair
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $::hold_margin
+grade_hook cts_repaired
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings cts_test
 source [file join [file dirname [info script]] clock_tools.tcl]
 set_thread_count $::threads
 suppress_message STA 1212
@@ -182,7 +183,7 @@ if {$test_mode eq "shift"} {
   set_false_path -hold -from [lmap port [all_inputs] { if {$port in $repaired_ports} continue; set port }]
   set_false_path -hold -to [lmap port [all_outputs] { if {$port in $repaired_ports} continue; set port }]
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings eco
 set_thread_count $::threads
 suppress_message STA 1212
 
@@ -64,7 +65,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis [dict get {func 0 shift 1 capture 1} $eco_mode] [get_ports test_mode]
 set_case_analysis [dict get {func 0 shift 1 capture 0} $eco_mode] [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+grade_hook eco_repair $eco_mode
+repair_timing -hold -hold_margin $::hold_margin
+grade_hook eco_repaired $eco_mode
 puts "ECO $eco_mode: [expr {[llength [$block getInsts]] - $insts_before}] new cells"
 detailed_placement
 check_placement -verbose

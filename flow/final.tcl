@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings final
 set_thread_count $::threads
 suppress_message STA 1212
 

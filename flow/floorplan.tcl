@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings floorplan
 set_thread_count $::threads
 
 read_lef $::tech_lef
@@ -48,10 +49,16 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+# A grade that drops into release 1.x's place keeps its die.
 set scale 1.0
-for {set step 0} {$step < 30} {incr step} {
-  set die_width [snap [expr {$first_width * $scale}] $site_width]
-  set die_height [snap [expr {$first_height * $scale}] $row_height]
+set steps [expr {[info exists ::fixed_die] ? 1 : 30}]
+for {set step 0} {$step < $steps} {incr step} {
+  if {[info exists ::fixed_die]} {
+    lassign $::fixed_die die_width die_height
+  } else {
+    set die_width [snap [expr {$first_width * $scale}] $site_width]
+    set die_height [snap [expr {$first_height * $scale}] $row_height]
+  }
   set notch_x [snap [expr {$die_width * $notch_x_fraction}] $site_width]
   set notch_y [snap [expr {$die_height * $notch_y_fraction}] $row_height]
   set core_right [expr {$die_width - $margin_x}]
@@ -287,6 +294,8 @@ foreach port [get_ports *] {
     error "port $name has no place in the pin order"
   }
 }
+
+grade_hook floorplan $block
 
 file mkdir $::dir(floorplan)
 write_db [file join $::dir(floorplan) $::design.odb]

@@ -18,23 +18,23 @@ define stage
 	  || { tail -20 $(@D)/$(2).log; false; }
 endef
 
-$(eval $(call inputs,$(FLOORPLAN_DB),$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pin_order.cfg))
+$(eval $(call inputs,$(FLOORPLAN_DB),$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pin_order.cfg $(call grade_file,floorplan)))
 $(FLOORPLAN_DB).inputs: $(NETLIST)
 $(FLOORPLAN_DB): $(FLOORPLAN_DB).inputs
 	$(call stage,flow/floorplan.tcl,floorplan)
 
-$(eval $(call inputs,$(SCAN_DB),$(FLOORPLAN_DB) $(NETLIST) flow/setup.tcl flow/scan_swap.tcl))
+$(eval $(call inputs,$(SCAN_DB),$(FLOORPLAN_DB) $(NETLIST) flow/setup.tcl flow/scan_swap.tcl $(call grade_file,scan_swap)))
 $(SCAN_DB).inputs: $(FLOORPLAN_DB)
 $(SCAN_DB): $(SCAN_DB).inputs
 	$(call stage,flow/scan_swap.tcl,scan_swap)
 
-$(eval $(call inputs,$(PDN_DB),$(SCAN_DB) flow/setup.tcl flow/pdn.tcl))
+$(eval $(call inputs,$(PDN_DB),$(SCAN_DB) flow/setup.tcl flow/pdn.tcl $(call grade_file,pdn)))
 $(PDN_DB).inputs: $(SCAN_DB)
 $(PDN_DB): $(PDN_DB).inputs
 	$(call stage,flow/pdn.tcl,pdn)
 
 $(eval $(call inputs,$(PLACE_DB),$(PDN_DB) $(SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
-  scripts/placement_picture.py))
+  scripts/placement_picture.py $(call grade_file,place)))
 $(PLACE_DB).inputs: $(PDN_DB)
 $(PLACE_DB): $(PLACE_DB).inputs
 	$(call stage,flow/place.tcl,place)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings pdn
 set_thread_count $::threads
 
 read_lef $::tech_lef
@@ -64,7 +65,9 @@ add_pdn_stripe -grid log_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -o
 add_pdn_connect -grid log_rams -layers {M4 M5}
 add_pdn_connect -grid log_rams -layers {M5 M6}
 
+grade_hook pdn_grid
 pdngen
+grade_hook pdn_done
 
 # M8 and M9 carry no resistance in the platform's views, which stops the
 # drop analysis. These are the extraction rules' values.

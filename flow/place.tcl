@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings place
 set_thread_count $::threads
 
 read_lef $::tech_lef
@@ -113,6 +114,7 @@ foreach clock {clk_rx clk_sys clk_ring} {
 
 # GLOBAL PLACEMENT
 buffer_ports
+grade_hook place_start
 global_placement -timing_driven -density $place_density
 report_design_area
 
@@ -159,6 +161,8 @@ repair_tie_fanout -separation 1.0 [lindex $::tie_hi 0]/[lindex $::tie_hi 1]
 estimate_parasitics -placement
 repair_design
 report_design_area
+
+grade_hook place_repaired
 
 # LEGALISATION
 # The legaliser stalled for over half an hour with the partial blockages in

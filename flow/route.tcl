@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings route
 set_thread_count $::threads
 suppress_message STA 1212
 
@@ -66,8 +67,10 @@ legalize_and_reroute
 
 # Setup and hold
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+grade_hook route_repair
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $::hold_margin
+grade_hook route_repaired
 legalize_and_reroute
 check_placement -verbose
 
@@ -76,6 +79,8 @@ estimate_parasitics -global_routing
 report_timing_summary "global route, repaired"
 report_checks -path_delay max -format full_clock_expanded -group_path_count 3 > [file join $stage_dir setup_grt.rpt]
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3 > [file join $stage_dir hold_grt.rpt]
+
+grade_hook route_global
 
 # DETAILED ROUTE
 detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1

@@ -2,6 +2,36 @@ set ::design ripple_lm
 set ::root [file normalize [file join [file dirname [info script]] ..]]
 set ::build [file join $::root build $::design]
 
+# SPEED GRADE
+# A grade other than release 1.x's builds in a folder of its own from the
+# patched copy of the RTL there, and each stage reads its own settings from
+# flow/grade_GRADE/STAGE.tcl.
+set ::grade ""
+if {[info exists ::env(RIPPLE_GRADE)]} {
+  set ::grade $::env(RIPPLE_GRADE)
+}
+set ::source_root $::root
+if {$::grade ne ""} {
+  set ::build [file join $::root build ${::design}_$::grade]
+  set ::source_root [file join $::build slip src]
+}
+
+proc grade_settings {stage} {
+  if {$::grade eq ""} return
+  set file [file join $::root flow grade_$::grade $stage.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# A grade's settings may define grade_NAME procedures, which the stages
+# call at fixed points.
+proc grade_hook {name args} {
+  if {[llength [info procs ::grade_$name]]} {
+    uplevel #0 [list ::grade_$name {*}$args]
+  }
+}
+
 if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
   set ::threads $::env(THREADS)
 } else {
@@ -86,7 +116,7 @@ foreach vt $::vt_list {
 
 # SYNTHESIS
 set ::rtl_files {}
-set ::json_file [file join $::root design.json]
+set ::json_file [file join $::source_root design.json]
 set handle [open $::json_file]
 set text [read $handle]
 close $handle
@@ -94,10 +124,14 @@ if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed]} {
   error "no file list in $::json_file"
 }
 foreach {quoted name} [regexp -all -inline {"([^"]+)"} $listed] {
-  lappend ::rtl_files [file join $::root $name]
+  lappend ::rtl_files [file join $::source_root $name]
 }
 unset handle text listed quoted name
 set ::synth_period_ps 903
+
+# REPAIR MARGINS
+set ::setup_margin 10
+set ::hold_margin 10
 set ::synth_corner SS
 
 # CONSTRAINTS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+grade_settings synth
 yosys -import
 
 file mkdir $::dir(synth)

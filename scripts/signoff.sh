@@ -77,6 +77,31 @@ step slip_power_sources make slip-check-power-sources
 step slip_views make slip-check-views
 step slip_notch_table make slip-notch-table
 
+# 56G GRADE
+# The grade's own build, judged by its configuration. The checks of the
+# patched copy and of a later database run again in the grade's folder, on
+# its final database and at its clk_rx period.
+grade="make --no-print-directory GRADE=56g"
+step g56_signoff signoff_step signoff/ripple_lm_56g.toml "$logs/g56_signoff.signoff" ${SIGNOFF_ARGS:-} \
+  --out build/signoff/ripple_lm_56g
+grep '^SIGNOFF ' "$logs/g56_signoff.signoff" | sed 's/^/        /'
+
+step g56_rx_capture $grade slip-unit
+step g56_occ_check $grade occ-check
+step g56_reset_x $grade slip-reset-x
+step g56_bench_carry $grade slip-bench-carry
+step g56_bench_records $grade slip-bench-records
+step g56_scan_shift $grade slip-scan-shift
+step g56_occ_gate $grade slip-occ-gate
+step g56_floorplan $grade check-floorplan THREADS="$threads"
+step g56_routed_floorplan $grade slip-check-floorplan THREADS="$threads"
+step g56_clocks $grade slip-check-clocks THREADS="$threads"
+step g56_cells $grade slip-check-cells
+step g56_power_sources $grade slip-check-power-sources
+step g56_views $grade slip-check-views
+step g56_pins $grade check-pin-table
+step g56_notch_table $grade slip-notch-table
+
 echo
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"

@@ -10,6 +10,7 @@ BENCH_RECORDS     ?= 3 4
 BENCH_CARRY_RUN   ?= +test=time_carry +seed=13 +time_start=68719470736
 
 BENCH_PATCH_OPTION = $(if $(BENCH_PATCH),--patch $(BENCH_PATCH))
+BENCH_PERIOD       = $(if $(RX_PERIOD_PS),RX_PERIOD_PS=$(RX_PERIOD_PS))
 
 .PHONY: bench-records bench-carry bench-copy
 
@@ -18,16 +19,16 @@ bench-records:
 	@status=0; \
 	for records in $(BENCH_RECORDS); do \
 	  echo "RECORDS_PER_CYCLE $$records"; \
-	  tests/bench/run.sh $(BENCH_RECORDS_OUT)/records_$$records --records $$records $(BENCH_PATCH_OPTION) \
-	    || status=1; \
+	  $(BENCH_PERIOD) tests/bench/run.sh $(BENCH_RECORDS_OUT)/records_$$records --records $$records \
+	    $(BENCH_PATCH_OPTION) || status=1; \
 	done; \
 	exit $$status
 
 # The carry into timestamp bit 36, from a preset count.
 bench-carry:
-	tests/bench/run.sh $(BENCH_CARRY_OUT) $(BENCH_PATCH_OPTION) \
+	$(BENCH_PERIOD) tests/bench/run.sh $(BENCH_CARRY_OUT) $(BENCH_PATCH_OPTION) \
 	  --wrapper tests/bench/timestamp_preset_tb.sv timestamp_preset_tb --run "$(BENCH_CARRY_RUN)"
 
 # Every run of design.json as built.
 bench-copy:
-	tests/bench/run.sh $(BENCH_COPY_OUT) $(BENCH_PATCH_OPTION)
+	$(BENCH_PERIOD) tests/bench/run.sh $(BENCH_COPY_OUT) $(BENCH_PATCH_OPTION)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tests/bench/run.sh OUT [--records N] [--patch FILE] [--wrapper FILE TOP] [--run PLUSARGS]...
 # Builds the top-level bench with Verilator from a copy of the RTL in OUT/src and runs it once for each
-# --run, or for every entry of design.json's bench plusargs.
+# --run, or for every entry of design.json's bench plusargs. RX_PERIOD_PS sets the clk_rx period in ps
+# in place of design.json's.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -63,6 +64,35 @@ fi
 [ ${#RTL_FILES[@]} -gt 0 ] && [ ${#BENCH_FILES[@]} -gt 0 ] && [ ${#RUNS[@]} -gt 0 ] && [ -n "$PERIOD" ] \
   || fail "design.json names no RTL, bench files, runs or clock"
 
+# CLK_RX PERIOD
+PERIOD_FROM=design.json
+if [ -n "${RX_PERIOD_PS:-}" ]; then
+  [[ $RX_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "RX_PERIOD_PS must be a whole number of ps, not $RX_PERIOD_PS"
+  PERIOD=$(printf "%d.%03d" $((RX_PERIOD_PS / 1000)) $((RX_PERIOD_PS % 1000)))
+  PERIOD_FROM=RX_PERIOD_PS
+fi
+in_ps() {
+  awk -v ns="$1" 'BEGIN { if (ns !~ /^[0-9]*\.?[0-9]+$/) exit 1; printf "%d\n", ns * 1000 + 0.5 }'
+}
+PERIOD_PS=$(in_ps "$PERIOD") || fail "clk_rx period $PERIOD is not a number of ns"
+echo "clk_rx period $PERIOD ns ($PERIOD_FROM)"
+
+# The bench reads the first +period_ns it is given, so a run's own one is dropped when it agrees with
+# the period above and stops the script when it does not.
+for index in "${!RUNS[@]}"; do
+  read -ra words <<< "${RUNS[$index]}"
+  kept=()
+  for word in "${words[@]}"; do
+    case "$word" in
+      +period_ns=*)
+        [ "$(in_ps "${word#+period_ns=}")" = "$PERIOD_PS" ] \
+          || fail "run '${RUNS[$index]}' sets $word, but clk_rx runs at $PERIOD ns" ;;
+      *) kept+=("$word") ;;
+    esac
+  done
+  [ ${#kept[@]} -eq ${#words[@]} ] || RUNS[$index]="${kept[*]}"
+done
+
 # RTL COPY
 rm -rf "$OUT"
 mkdir -p "$OUT/src"
@@ -106,7 +136,8 @@ printf "build %.0f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 # A run passes as the sign-off bench judges one: BENCH PASS printed, no BENCH FAIL, no error or failed
 # assertion, and a clean exit within the time limit.
 failed=0
-printf "%-28s %-6s %8s\n" "run" "result" "seconds" | tee "$OUT/summary.txt"
+echo "clk_rx period $PERIOD ns" > "$OUT/summary.txt"
+printf "%-28s %-6s %8s\n" "run" "result" "seconds" | tee -a "$OUT/summary.txt"
 for plusargs in "${RUNS[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$OUT/run.$name.log"

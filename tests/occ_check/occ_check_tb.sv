@@ -1,5 +1,9 @@
 `timescale 1ps/1fs
 
+`ifndef RX_PERIOD_PS
+`define RX_PERIOD_PS 903
+`endif
+
 // EDGE MONITOR
 module pulse_monitor #(
   parameter string NAME     = "clock",
@@ -68,7 +72,7 @@ endmodule
 module occ_check_tb;
 
   // CLOCKS
-  localparam real RX_PERIOD   = 903.0;
+  localparam real RX_PERIOD   = `RX_PERIOD_PS;
   localparam real SYS_PERIOD  = 1000.0;
   localparam real RING_PERIOD = 5000.0;
   localparam real SCAN_PERIOD = 10000.0;
@@ -231,6 +235,7 @@ module occ_check_tb;
   // TESTER SEQUENCE
   initial begin
     realtime window;
+    $display("clk_rx period %0.1f ps", RX_PERIOD);
     test_mode      = 1'b0;
     scan_en        = 1'b0;
     test_capture   = 1'b0;

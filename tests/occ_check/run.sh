@@ -1,10 +1,11 @@
 #!/bin/bash
 # Usage: tests/occ_check/run.sh [fault.patch]
 # With a patch, the RTL is copied to the build folder and patched there.
+# RX_PERIOD_PS sets the clk_rx period (903 ps by default), and OCC_CHECK_OUT another build folder.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/occ_check
+OUT=${OCC_CHECK_OUT:-$ROOT/build/occ_check}
 LOG=$OUT/occ_check.log
 
 fail() {
@@ -12,6 +13,10 @@ fail() {
   echo "OCC CHECK FAIL"
   exit 1
 }
+
+RX_PERIOD_PS=${RX_PERIOD_PS:-903}
+[[ $RX_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "RX_PERIOD_PS must be a whole number of ps, not $RX_PERIOD_PS"
+echo "clk_rx period $RX_PERIOD_PS ps"
 
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -32,7 +37,7 @@ if [ $# -gt 0 ]; then
 fi
 
 # The cell models draw warnings on their timing checks, which the check does not use.
-iverilog -g2012 -o "$OUT/occ_check.vvp" \
+iverilog -g2012 -DRX_PERIOD_PS=$RX_PERIOD_PS -o "$OUT/occ_check.vvp" \
   "$ROOT/tests/occ_check/occ_check_tb.sv" \
   "$OUT/src/rtl/sync_cell.sv" "$OUT/src/rtl/clock_gate.sv" \
   "$OUT/src/rtl/occ.sv" "$OUT/src/rtl/clock_mux.sv" \

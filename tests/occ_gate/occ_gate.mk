@@ -36,4 +36,5 @@ $(OCC_GATE_DIR)/$(DESIGN)_%.sdf: $(OCC_GATE_DB) $(OCC_GATE_SPEF) $(OCC_GATE_TCL)
 $(OCC_GATE_DIR)/$(DESIGN)_FF.sdf: | $(OCC_GATE_DIR)/$(DESIGN)_SS.sdf
 
 occ-check-final: $(OCC_GATE_NETLIST) $(OCC_GATE_SDF)
-	OCC_GATE_DIR=$(OCC_GATE_DIR) CORNERS="$(OCC_GATE_CORNERS)" tests/occ_gate/run.sh
+	$(if $(RX_PERIOD_PS),RX_PERIOD_PS=$(RX_PERIOD_PS)) OCC_GATE_DIR=$(OCC_GATE_DIR) CORNERS="$(OCC_GATE_CORNERS)" \
+	  tests/occ_gate/run.sh

@@ -1,5 +1,9 @@
 `timescale 1ns/1fs
 
+`ifndef RX_PERIOD_PS
+`define RX_PERIOD_PS 903
+`endif
+
 // LEAF MONITOR
 module leaf_monitor #(
   parameter int DOMAIN = 0,
@@ -62,7 +66,8 @@ module occ_gate_tb;
   localparam int  SYS  = 1;
   localparam int  RING = 2;
 
-  localparam real RX_PERIOD   = 0.903;
+  localparam int  RX_PS       = `RX_PERIOD_PS;
+  localparam real RX_PERIOD   = RX_PS / 1000.0;
   localparam real SYS_PERIOD  = 1.0;
   localparam real RING_PERIOD = 5.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -429,6 +434,7 @@ module occ_gate_tb;
     realtime window;
     int      expected_triggers;
 
+    $display("clk_rx period %0d ps", RX_PS);
     for (int domain = 0; domain < 3; domain++) begin
       for (int kind = 0; kind < 5; kind++) begin
         failures[domain][kind] = 0;
@@ -517,8 +523,8 @@ module occ_gate_tb;
     #(SCAN_PERIOD);
 
     // Step 4: captures over the phases of both functional clocks, each after a load of its select.
-    expected_triggers = 4 * ((903 + PHASE_STEP - 1) / PHASE_STEP + (1000 + PHASE_STEP - 1) / PHASE_STEP);
-    for (int step = 0; step * PHASE_STEP < 903; step++) begin
+    expected_triggers = 4 * ((RX_PS + PHASE_STEP - 1) / PHASE_STEP + (1000 + PHASE_STEP - 1) / PHASE_STEP);
+    for (int step = 0; step * PHASE_STEP < RX_PS; step++) begin
       for (int select = 0; select < 4; select++) begin
         load(2'(select));
         capture(2'(select), 1'b1, step * PHASE_STEP / 1000.0);

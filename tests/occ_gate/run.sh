@@ -2,6 +2,7 @@
 # Usage: tests/occ_gate/run.sh [fault.sed]
 # OCC_GATE_DIR holds the netlist and the SDF of each corner from make occ-check-final,
 # and CORNERS names the corners to run (SS FF). A fault is applied to the netlist copy.
+# RX_PERIOD_PS sets the clk_rx period (903 ps by default).
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,6 +21,10 @@ if [ $# -gt 1 ] || { [ $# -eq 1 ] && [ ! -f "$1" ]; }; then
 fi
 
 # TOOLS AND INPUTS
+RX_PERIOD_PS=${RX_PERIOD_PS:-903}
+[[ $RX_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "RX_PERIOD_PS must be a whole number of ps, not $RX_PERIOD_PS"
+echo "clk_rx period $RX_PERIOD_PS ps"
+
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
 MODELS=""
@@ -80,7 +85,8 @@ run_corner() {
     || { cat "$out/cut.log"; echo "cut failed"; return 1; }
   cat "$out/cut.log"
 
-  iverilog -g2012 -gspecify -ginterconnect -T $select -I "$out" -o "$out/occ_gate.vvp" \
+  iverilog -g2012 -gspecify -ginterconnect -T $select -DRX_PERIOD_PS=$RX_PERIOD_PS -I "$out" \
+    -o "$out/occ_gate.vvp" \
     "$ROOT/tests/occ_gate/occ_gate_tb.sv" "$out/occ_cut.v" "$WORK"/cells/*.v > "$out/compile.log" 2>&1 \
     || { grep -v "warning: Timing checks" "$out/compile.log" | head -n 20; echo "compile failed"; return 1; }
 

@@ -1,8 +1,12 @@
 `timescale 1ps/1fs
 
+`ifndef RX_PERIOD_PS
+`define RX_PERIOD_PS 903
+`endif
+
 module reset_x_tb;
 
-  localparam real RX_PERIOD   = 903.0;
+  localparam real RX_PERIOD   = `RX_PERIOD_PS;
   localparam real SYS_PERIOD  = 1000.0;
   localparam real RING_PERIOD = 5000.0;
   localparam real RESET_PS    = 21000.0;

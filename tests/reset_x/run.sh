@@ -2,7 +2,8 @@
 # Usage: tests/reset_x/run.sh [fault.patch]
 # With a patch, the RTL is copied to the build folder and patched there.
 # RESET_X_SRC names another source tree with its own design.json, such as a
-# patched copy, and RESET_X_OUT another build folder.
+# patched copy, and RESET_X_OUT another build folder. RX_PERIOD_PS sets the
+# clk_rx period (903 ps by default).
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,6 +16,10 @@ fail() {
   echo "RESET X CHECK FAIL"
   exit 1
 }
+
+RX_PERIOD_PS=${RX_PERIOD_PS:-903}
+[[ $RX_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "RX_PERIOD_PS must be a whole number of ps, not $RX_PERIOD_PS"
+echo "clk_rx period $RX_PERIOD_PS ps"
 
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -60,7 +65,7 @@ yosys -q -s "$OUT/elaborate.ys" > "$OUT/elaborate.log" 2>&1 \
   || { tail -n 20 "$OUT/elaborate.log"; fail "elaboration failed"; }
 
 # SIMULATION
-iverilog -g2012 -o "$OUT/reset_x.vvp" -s reset_x_tb \
+iverilog -g2012 -DRX_PERIOD_PS=$RX_PERIOD_PS -o "$OUT/reset_x.vvp" -s reset_x_tb \
   "$ROOT/tests/reset_x/reset_x_tb.sv" "$OUT/ripple_lm_elab.v" \
   "$ROOT/macros/fakeregfile_64x64.v" "$ROOT/tests/reset_x/fakeram_256x64.v" \
   $CELLS > "$OUT/compile.log" 2>&1 \

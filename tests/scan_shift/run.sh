@@ -21,6 +21,10 @@ if [ $# -gt 1 ] || { [ $# -eq 1 ] && [ ! -f "$1" ]; }; then
 fi
 
 # TOOLS AND INPUTS
+RX_PERIOD_PS=${RX_PERIOD_PS:-903}
+[[ $RX_PERIOD_PS =~ ^[1-9][0-9]*$ ]] || fail "RX_PERIOD_PS must be a whole number of ps, not $RX_PERIOD_PS"
+echo "clk_rx period $RX_PERIOD_PS ps"
+
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
 STDCELL=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -65,7 +69,7 @@ LENGTHS=$(awk '$1 ~ /^[0-9]+$/ { printf " +length%s=%s", $1, $3 }' "$REPORT")
 # The flop models' specify blocks draw a warning on an ifnone edge path.
 # Timing is not simulated, so only errors count.
 START=$(date +%s)
-iverilog -g2012 -s scan_shift_tb -o "$OUT/scan_shift.vvp" \
+iverilog -g2012 -DRX_PERIOD_PS=$RX_PERIOD_PS -s scan_shift_tb -o "$OUT/scan_shift.vvp" \
   "$ROOT/tests/scan_shift/scan_shift_tb.sv" "$OUT/ripple_lm.v" \
   "$ROOT/macros/fakeregfile_64x64.v" "$ROOT/tests/scan_shift/fakeram_256x64.v" \
   $CELLS > "$OUT/compile.log" 2>&1 \

@@ -1,9 +1,13 @@
 `timescale 1ns/1ps
 
+`ifndef RX_PERIOD_PS
+`define RX_PERIOD_PS 903
+`endif
+
 module scan_shift_tb;
 
   localparam int  CHAINS      = 16;
-  localparam real RX_PERIOD   = 0.903;
+  localparam real RX_PERIOD   = `RX_PERIOD_PS / 1000.0;
   localparam real SYS_PERIOD  = 1.0;
   localparam real RING_PERIOD = 5.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -101,6 +105,7 @@ module scan_shift_tb;
     int mismatches;
     bit expected;
 
+    $display("clk_rx period %0.1f ps", RX_PERIOD * 1000.0);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     longest = 0;

@@ -1,0 +1,1 @@
+set ::synth_period_ps 853
