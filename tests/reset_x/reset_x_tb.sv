@@ -75,7 +75,9 @@ module reset_x_tb;
 
   // FOUR-STATE CHECK
   task automatic check_outputs(input string when);
-    if ($isunknown({axis_tvalid, axis_tlast, ring_out_valid, scan_out})) begin
+    // Icarus once read X from the concatenation while every bit was 0, so
+    // each output is tested on its own.
+    if ($isunknown(axis_tvalid) || $isunknown(axis_tlast) || $isunknown(ring_out_valid) || $isunknown(scan_out)) begin
       errors++;
       if (errors < 20) begin
         $display("FAIL %s at %0.1f ns: tvalid %b tlast %b ring_out_valid %b scan_out %h", when,
