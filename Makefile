@@ -120,6 +120,7 @@ include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
 include flow/phases.mk
+include flow/retime.mk
 endif
 
 # Test targets that stand beside the flow

@@ -40,9 +40,10 @@ $(ROUTE_DB): $(ROUTE_DB).inputs
 # One session for each mode in ECO_MODES repairs hold and slew on the
 # extracted layout, in turn, and the last one routes the block again.
 # With no mode the routed database goes on as it is.
-ECO_MODES := shift
+ECO_MODES ?= shift
 
-$(eval $(call inputs,$(ECO_DB),$(ROUTE_DB) $(SDC) flow/setup.tcl flow/eco.tcl flow/backend.mk $(call grade_file,eco)))
+$(eval $(call inputs,$(ECO_DB),$(ROUTE_DB) $(SDC) flow/setup.tcl flow/eco.tcl flow/backend.mk $(call grade_file,eco) \
+  $(if $(GRADE),flow/grade.mk)))
 $(ECO_DB).inputs: $(ROUTE_DB)
 $(ECO_DB): $(ECO_DB).inputs
 	@mkdir -p $(@D)

@@ -10,6 +10,10 @@ $(addsuffix -%,$(GRADES)):
 ifneq ($(GRADE),)
 .PHONY: grade-design
 
+# The bound on the reset pins' test-mode paths drops to 850 ps, which no
+# func repair sees, so the grade's ECO repairs capture before shift.
+ECO_MODES := capture shift
+
 # The design description of the patched copy, with clk_rx and every bench
 # run at the grade's period.
 GRADE_DESIGN := $(BUILD)/design.json
