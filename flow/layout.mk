@@ -53,7 +53,7 @@ $(SCAN_NETLIST): $(PLACE_DB) tests/scan_shift/write_netlist.tcl
 	  || { tail -20 $(@D)/write_netlist.log; false; }
 
 scan-shift: $(SCAN_NETLIST)
-	tests/scan_shift/run.sh
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift NETLIST=$(SCAN_NETLIST) tests/scan_shift/run.sh
 
 # POWER SOURCES
 # signoff feeds each rail at the bump landing points on the M9 straps of the
