@@ -4,7 +4,9 @@ RIPPLE-LM design review
 Each row is a fault of the plan, shown by a concrete case, with the fix that the plan now carries and the
 test or run that covers it. Bench runs are runs of the top-level testbench, named by their plusarg. Rows
 DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a second one. RV-5 came from a
-scratch run of the top-level bench after release 1.0.
+scratch run of the top-level bench after release 1.0. Rows GR-1 to GR-9 came from a reading of the plan's
+Speed grade 56G section (release 2.0) against the RIPPLE-LM requirements. Where the grade's own layout must
+show the fix, the row names the make target or sign-off check and reads "grade sign-off run, pending".
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,102 @@ scratch run of the top-level bench after release 1.0.
        locked lane's source, two lanes moved onto one source, and a CHECK write, each with the write swept
        over the cycles round lane 3's slip), and the restart trial of '+test=idle_loss' (writes on lane 3's
        slip and seed cycles). Release 1.1's RTL fails both.
+   * - GR-1
+     - high
+     - PHY window at 853 ps. Under the grade's constraints release 1.2's worst PHY paths keep +5.61 ps of
+       setup at SS (rx_data_0[7] to u_lane[0].u_capture/half_b[7]_reg) and +3.71 ps of hold at FF
+       (rx_data_2[16] to u_lane[2].u_capture/half_b[16]_reg), against +18.1 and +5.7 ps at 903 ps. The
+       grade takes 12.5 ps of setup and 2 ps of hold, so the hold side is under 5 ps as built.
+     - The plan derives the window of each capture flop (at least 60.94 ps at SS and 140.62 ps at FF) and
+       shares it by the rise/fall balance (GR-2) and a PHY hold margin in repair at global route (rx_data's
+       earliest arrival at 22 ps). Each side must keep at least 5 ps at SS and FF in func and capture.
+     - Retime of slip-r2 (runs/13_grade_retime.rst) for the figures. signoff run
+       signoff/ripple_lm_56g.toml (setup, hold and port budgets in func and capture at SS, TT and FF),
+       grade sign-off run, pending
+   * - GR-2
+     - medium
+     - The rx leaves see the fall 19.9 ps after the rise at SS and 6.4 ps at FF (route-r12). The PHY launches
+       half-word B on the fall, which sign-off places at the reference register's fall, so the offset (17.19
+       ps at slip-r2's SS reference register, without derates) comes off the setup of every rising-edge
+       capture flop. Half-word B holds the worst setup at SS.
+     - The rx root chain is built from INVx2 pairs instead of buffers, and pairs are added until the mean
+       arrival is back on target. Estimated on placement parasitics, the fall-minus-rise of the capture flops
+       went from 17.3 to 2.2 ps on release 1.x's tree and from 13.8 to 5.4 ps in g56-r2. About 15 ps of SS
+       setup moves from half-word A (+25.31 ps in release 1.2 at 853 ps) to half-word B.
+     - make 56g-clock-phases on the grade's final database and SPEF (PHASES_DB, PHASES_SPEF and a
+       PHASES_RST of the grade), and the grade's sign-off timing, grade sign-off run, pending
+   * - GR-3
+     - medium
+     - Sign-off refers the input budgets to the register nearest the rx tree's mean arrival, picked at each
+       corner. In release 1.2 the mean moved by 0.01 ps, the chosen register changed to one clocked 4.9 ps
+       earlier, and every rx_data hold at SS fell by 4.9 ps with no path changed (runs/12_slip_eco.rst).
+       The grade's layout is new, so its register is too, and a like move at +3.71 ps of FF hold fails.
+     - Each side of the PHY window keeps at least 5 ps at SS and FF (GR-1), which covers a move of that
+       size. The choice itself is sign-off's and is not changed.
+     - signoff run signoff/ripple_lm_56g.toml on the grade's layout, with the register it picks, grade
+       sign-off run, pending
+   * - GR-4
+     - high
+     - The plan kept 2 spare relock cycles for register stages on the crossbar and slip wires, but the
+       interface specification states the first corrected compare at exactly 7 cycles and the lock record 7
+       above the loss record, so a stage changes the specification. At 853 ps the reference update of
+       u_check[4] fails by 0.04 ps at SS on release 1.2's layout, and the crossbar keeps +82.73 ps (retime of
+       slip-r2). The bench fails a relock only beyond 9 cycles and counts other gaps than 7 in a note.
+     - The plan now gives the grade no spare cycle. The crossbar and the reference update close in their
+       own cycles by placement, the tree and sizing at the 20 ps repair margin, and the RTL is release
+       1.2's. A stage would need a change of the specification and a review row of its own.
+     - Equivalence of the grade's netlist with the patched RTL and the timing of u_check[*].u_unit at SS in
+       the grade's sign-off, and '+test=relock' in the grade's bench with its note of "0 not 7", grade
+       sign-off run, pending
+   * - GR-5
+     - high
+     - Crossings and asynchronous inputs at 850 ps. On release 1.2's layout 11 endpoints fail in shift and
+       capture at SS (-11.11 ps, TNS -34.80 ps), all from rst_sys_n through the sys reset synchronizer's
+       bypass to the log RAMs' address pins, with 34.2 ps on one net of fanout 12. The flow repairs setup in
+       func only, where these paths do not exist.
+     - The grade's ECO stage runs a capture-mode session first, which repairs setup at a 10 ps margin
+       before hold (flow/grade_56g/eco.tcl).
+     - signoff run signoff/ripple_lm_56g.toml (max_delay_ns 0.85 in every mode), grade sign-off run,
+       pending
+   * - GR-6
+     - low
+     - In release 1.x about 1,405 um of signal wire on M2 to M6 runs within 4 um of the notch edges, nearest
+       0.072 um (record[424] on M2 and M3), and one clk_rx leaf net crosses the strip on M6 for 0.5 um
+       (route-r12). The requirements keep cells, pins and supply shapes out of the strip, not signal wires,
+       so release 1.x stands as released.
+     - The grade blocks every routing and cut layer in the 4 um strip from the floorplan on (40 obstructions
+       in g56-r2), so neither the grid nor the router puts a shape there. g56-r2's grid stage has no supply
+       box within 4 um of the notch, against 740 in release 1.0's.
+     - make GRADE=56g slip-notch-table (the Notch table of the grade's database, where every signal layer
+       must read 0 within 4 um) and make GRADE=56g slip-check-views, grade sign-off run, pending. No
+       check fails on a signal wire in the strip.
+   * - GR-7
+     - medium
+     - Shift hold at FF is +2.1 ps in release 1.2 (scan_in[13] to u_counters[0].u_unit/errors_snap[28]_reg,
+       slip-r2 sign-off) and the same under the grade's constraints. The grade's trees are new, and the
+       scan ports may land below zero.
+     - Shift hold repair in the ECO stage aims 15 ps above zero instead of 10.
+     - signoff run signoff/ripple_lm_56g.toml (hold in shift at FF), grade sign-off run, pending
+   * - GR-8
+     - low
+     - The gate-level OCC check with SDF on slip-r2's netlist at 853 ps passes, but the shortest functional
+       phase of the rx tree at SS is 404.3 ps, 94.8% of the half period, under the 95% line that the check
+       only reports. The sys tree reads 93.3% in the same run. The low phase is short by the rise/fall
+       offset at the leaves.
+     - None to the check. The requirement asks for two functional-period pulses and no shorter pulse, which
+       the check judges at every leaf against its own functional phases, and the half-cycle paths are timed
+       on the real edges. The rise/fall balance (GR-2) lengthens the rx phase.
+     - make GRADE=56g slip-occ-gate on the grade's final netlist at SS and FF and make GRADE=56g
+       occ-check in RTL, grade sign-off run, pending
+   * - GR-9
+     - medium
+     - Full-cycle paths at 853 ps on release 1.2's layout fail in func and capture at SS: lane 6's error
+       counter by 3.90 ps (2 endpoints, TNS -6.14 ps), behind its clock gate with 34.0 ps of skew, and the
+       reference update by 0.04 ps (retime of slip-r2).
+     - The grade's tree is built anew, and setup repair aims 20 ps above zero at the tree and at global
+       route. After the tree g56-r2 reads -2.55 ps (TNS -7.49 ps) on placement parasitics.
+     - signoff run signoff/ripple_lm_56g.toml (setup in func and capture at SS), grade sign-off run,
+       pending
 
 Closed findings
 ---------------

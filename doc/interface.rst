@@ -24,7 +24,7 @@ Ports
      - 1
      - in
      -
-     - PHY parallel clock, 903 ps
+     - PHY parallel clock, 903 ps in release 1.x and 853 ps in the 56G grade (release 2.0)
    * - rst_rx_n
      - 1
      - in
@@ -117,10 +117,29 @@ PHY lanes
 ---------
 
 Each lane carries a serial bit stream, delivered as 24-bit half-words. Half-word A is launched on the rising
-edge of clk_rx and half-word B on the falling edge, each valid from 200 ps to 30 ps after the next edge of
-the other polarity. Within a half-word bit 23 is the earliest in time. A follows B in time, so the block
-forms 48-bit words {B, A}, where B is the half-word launched on the falling edge before A's rising edge. In
-a word, bit 47 is the earliest bit and is called position 0. Position i is word bit 47-i.
+edge of clk_rx and half-word B on the falling edge. Each is valid from the window's maximum after its own
+edge to the window's minimum after the next edge of the other polarity. The two grades differ only in
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_rx
+     - lane rate
+     - window after each clk_rx edge, min / max
+   * - release 1.x
+     - 903 ps (1.107 GHz)
+     - 53.125 Gb/s
+     - 30 / 200 ps
+   * - 56G grade (release 2.0)
+     - 853 ps (1.172 GHz)
+     - 56.25 Gb/s
+     - 28 / 189 ps
+
+Within a half-word bit 23 is the earliest in time. A follows B in time, so the block forms 48-bit words
+{B, A}, where B is the half-word launched on the falling edge before A's rising edge. In a word, bit 47 is
+the earliest bit and is called position 0. Position i is word bit 47-i.
 
 The word boundary is arbitrary. The check units lock at any bit offset, because the reference is seeded from
 the received stream.

@@ -13,6 +13,9 @@ second clock-tree stage between the capture flops and the check units. Synthesis
 that the equal registers of the eight lanes are not merged and cells keep their module names, and the
 layout is flat.
 
+Releases 1.0 to 1.2 run clk_rx at 903 ps for 53.125 Gb/s lanes. Release 2.0, the 56G grade, is the same
+design at 853 ps for 56.25 Gb/s lanes, in the same outline (see Speed grade 56G).
+
 Units
 -----
 
@@ -148,10 +151,12 @@ corrected compare. With the loss declared by the compare in cycle c:
 * c+6: it reaches the compare, and the reference is seeded from it.
 * c+7: the first compare against the new seed.
 
-The loop takes 7 cycles, and the 2 spare cycles are kept for register stages on the long crossbar and slip
-wires. No other logic may enter the loop. The reference state register is the only one-cycle loop in the
-design and stays that way. In HUNT the same path sets the spacing of lock attempts, so their compares are 7
-cycles apart.
+The loop takes 7 cycles against the limit of 9. In release 1.x the 2 spare cycles were kept for register
+stages on the long crossbar and slip wires, and none was used. The interface specification states the first
+corrected compare at exactly 7 cycles, so a stage in the loop would change the specification as well as
+the design, and the 56G grade has no spare cycle (see Speed grade 56G). No other logic may enter the loop.
+The reference state register is the only one-cycle loop in the design and stays that way. In HUNT the same
+path sets the spacing of lock attempts, so their compares are 7 cycles apart.
 
 A LANE_MAP write changes the inverse map at the edge that registers it, so a decision registered at that
 edge would pass the new map at c+2. From release 1.2 the moved units' decisions of that cycle are gated off
@@ -244,7 +249,7 @@ Clocks and modes
      - pin
      - reaches
    * - clk_rx
-     - 903 ps
+     - 903 ps (853 ps in the 56G grade)
      - west edge, mid-height
      - lanes, crossbar, check units, counters, write side of the FIFOs
    * - clk_sys
@@ -447,7 +452,7 @@ Timing budgets at SS
 --------------------
 
 All budgets are at SS, 0.63 V and 100 C with 5% OCV. The 17.5 ps of OCV on a capture clock is 5% of the
-350 ps insertion.
+350 ps insertion. These are release 1.x's budgets at 903 ps. The 56G grade's are under Speed grade 56G.
 
 PHY pin to capture flop. The capture flop of each half-word sees half a cycle::
 
@@ -471,8 +476,8 @@ the read register stands beside the RAM pins to keep the load at a few fF.
 
 Crossbar. The longest route runs from lane 0's aligner (y about 10) to lane 7's check unit (y about 144)
 and across the column, about 150 um, followed by an 8-to-1 select. One cycle less uncertainty, OCV, clock
-to output and setup leaves about 700 ps for the buffered wire and the select. If it misses, a register stage
-takes one of the two spare relock cycles.
+to output and setup leaves about 700 ps for the buffered wire and the select. In release 1.x a miss could
+have taken one of the two spare relock cycles. The 56G grade has none.
 
 Reference update. The 31-bit state, the 48-step advance, the order select and the reseed select fit in one
 cycle. The zero-seed test is outside this loop.
@@ -506,7 +511,8 @@ M8 and M9 straps ran to 0.53 um of the notch edges. Release 1.1 cuts them back b
 final database (the notch ECO stage), which shortens every supply wire, via and pin box to 4 um from both
 notch edges and changes nothing else. The next full build of the block, a derivative or a new outline, must
 fold that cut into the grid itself, with the straps and rails ending 4 um short of the notch in the grid
-script, so that the ECO stage is no longer needed.
+script, so that the ECO stage is no longer needed. The 56G grade does so with blockages in the strip,
+which the grid generator respects (see Speed grade 56G).
 
 Static drop is at most 3% of 0.63 V, which is 18.9 mV per rail at SS. The current is::
 
@@ -538,8 +544,344 @@ Known risks
   mean arrival.
 * The permutation network gathers 384 bits. It stays in the centre column beside the lanes, and only
   records go east.
-* The relock loop is fixed at 9 cycles. We use 7 and keep 2 for wire stages.
+* The relock loop is fixed at 9 cycles. We use 7. Release 1.x kept 2 for wire stages, and the 56G grade
+  has no spare cycle.
 * Shift hold between trees. No chain crosses a domain, but in shift the crossings are timed on one clock,
   so the trees must meet on clk_scan (see Scan).
 * The deskew columns are the fullest region by estimate. The first synthesis decides whether L6 moves into
   the centre column.
+
+Speed grade 56G (release 2.0)
+-----------------------------
+
+The 56G grade takes lanes at 56.25 Gb/s, so clk_rx runs at the line rate over 48, 853 ps. Everything else
+is release 1.2's: the function (the RTL with the slip patch), the L outline and die, the pins and their
+order, the twelve RAMs, the other three clocks, the modes and every other target. The grade drops into the
+same place on the chip, next to the same PLL.
+
+.. list-table:: Clocks and interface timing of both grades
+   :header-rows: 1
+
+   * - item
+     - release 1.x
+     - 56G grade (release 2.0)
+   * - clk_rx
+     - 903 ps, 1.107 GHz, 53.125 Gb/s lanes
+     - 853 ps, 1.172 GHz, 56.25 Gb/s lanes
+   * - clk_rx setup uncertainty (3%)
+     - 27.1 ps
+     - 25.6 ps
+   * - clk_sys, clk_ring, clk_scan
+     - 1,000 ps, 5 ns, 10 ns
+     - unchanged
+   * - hold uncertainty, every clock
+     - 8 ps
+     - 8 ps
+   * - PHY window after each clk_rx edge, min / max
+     - 30 / 200 ps
+     - 28 / 189 ps
+   * - crossings and asynchronous inputs, every mode
+     - at most 900 ps
+     - at most 850 ps
+   * - rx OCC capture pulses
+     - two at 903 ps
+     - two at 853 ps
+   * - RX_PERIOD_PS, PHY_WINDOW_PS, CROSSING_BOUND_PS
+     - 903, "30 200", 900 (the defaults)
+     - 853, "28 189", 850
+
+The PHY window keeps its share of the half period (28 and 189 of 426.5 ps, as 30 and 200 of 451.5 ps).
+
+The grade is a configuration of its own. signoff/ripple_lm_56g.toml includes the grade's locked limits and
+sets the three variables as mode variables, and ``make GRADE=56g TARGET`` (or ``make 56g-TARGET``) exports
+them to the flow, where the constraint files read them. The grade builds in build/ripple_lm_56g from
+release 1.2's patched copy of the RTL, at 7 threads where release 1.x uses 8, so that both fit the 15 cores
+in one clean run. Each stage reads its own settings from flow/grade_56g/STAGE.tcl, which release 1.x never
+reads, so releases 1.0 to 1.2 still rebuild as before.
+
+PHY capture window
+~~~~~~~~~~~~~~~~~~
+
+Sign-off places the PHY window at the clock pin of the register nearest the rx tree's mean arrival, picked
+at each corner (u_counters[5].u_unit/errors_snap[20]_reg at SS and u_lane[5].u_align/previous_word[19]_reg
+at FF in slip-r2's sign-off reports). For a rising-edge capture flop (half-word B) setup runs from that
+register's late fall to the flop's early rise, and hold from the register's early rise to the flop's late
+rise. The falling-edge flops of half-word A swap the edges. The launch is an input delay, so the common root
+of the two clocks gets no reconvergence credit.
+
+The terms below are release 1.2's worst PHY paths (slip-r2) under the grade's func constraints, from
+report_checks with one corner per session, read as in the retime (runs/13_grade_retime.rst). Capture mode
+gives the same figures. Both flops are half-word B flops, and all figures are in ps.
+
+.. list-table:: PHY window terms, lane 0 half_b[7] at SS and lane 2 half_b[16] at FF
+   :header-rows: 1
+
+   * - term
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - half period
+     - +426.50
+     -
+     - +426.50
+     -
+   * - PHY input delay, max / min
+     - -189.00
+     - +28.00
+     - -189.00
+     - +28.00
+   * - uncertainty
+     - -25.60
+     - -8.00
+     - -25.60
+     - -8.00
+   * - setup / hold time of the flop
+     - -18.78
+     - -4.41
+     - -13.11
+     - -4.77
+   * - data path, late / early (port, input buffer, hold buffers)
+     - -122.93
+     - +108.54
+     - -30.74
+     - +27.75
+   * - reference register's clock, late fall / early rise
+     - -401.97
+     - +325.34
+     - -227.53
+     - +190.80
+   * - capture flop's clock, early rise / late rise
+     - +337.39
+     - -394.13
+     - +198.43
+     - -230.07
+   * - slack
+     - +5.61
+     - +55.34
+     - +138.95
+     - +3.71
+
+Lane 0's data path holds three hold buffers and lane 2's one. Setup and hold of one flop at one corner add
+up to its window. The data path and the offset between the capture flop's clock and the reference's cancel
+in the sum, except for their early and late spread, so the window depends only on the PHY, the flop and the
+trees:
+
+.. list-table:: PHY window of lane 0 half_b[7] at SS and lane 2 half_b[16] at FF (ps)
+   :header-rows: 1
+
+   * - term
+     - SS
+     - FF
+   * - half period less the PHY window (426.5 - 161)
+     - +265.50
+     - +265.50
+   * - setup and hold uncertainty
+     - -33.60
+     - -33.60
+   * - setup and hold time
+     - -23.19
+     - -17.88
+   * - rise/fall offset at the reference register, without derates
+     - -17.19
+     - -7.01
+   * - early and late spread without derates (clocks and data)
+     - -46.23
+     - -19.16
+   * - 5% OCV on cells and nets (clocks and data)
+     - -84.35
+     - -45.19
+   * - window at 853 ps
+     - 60.94
+     - 142.66
+   * - window at 903 ps (release 1.x)
+     - 75.44
+     - 157.16
+
+The OCV term is the change when the derates are set to 1.0 in the same session. Of it, 72.78 ps at SS and
+42.28 ps at FF sit on the two clocks. The spread that remains without derates comes from the early and late
+pin loads that the library gives as capacitance ranges. Over all 384 capture flops the smallest window is
+60.94 ps at SS and 140.62 ps at FF for half-word B, and 63.28 and 141.01 ps for half-word A. The A flops
+(SDFL) need 19 ps more setup and hold at SS than the B flops (SDFH), but they gain the rise/fall offset
+that the B flops lose.
+
+The grade takes 12.5 ps of setup (25 ps of half period, less 11 ps of input delay and 1.5 ps of
+uncertainty) and 2 ps of hold from every window. We want each side to keep about 5 ps at SS and FF in func
+and capture, so that a new choice of reference register, which moved the rx_data inputs by 4.9 ps in
+release 1.2, cannot fail a side. That needs 10 ps of each window, and the smallest has 60.94 ps, so the sum
+is enough at each corner. What release 1.2 lacks is the share, which differs from pin to pin:
+
+.. list-table:: Share of the window in release 1.2 under the grade's constraints (ps)
+   :header-rows: 1
+
+   * - capture flop
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - u_lane[0].u_capture/half_b[7]_reg
+     - +5.61
+     - +55.34
+     - +115.05
+     - +26.13
+   * - u_lane[2].u_capture/half_b[16]_reg
+     - +57.31
+     - +9.50
+     - +138.95
+     - +3.71
+   * - u_lane[1].u_capture/half_a[19]_reg
+     - +67.90
+     - +5.88
+     - +134.24
+     - +11.24
+
+A delay added for hold at FF costs 2 to 2.3 times as much setup at SS. On lane 2 the hold buffer hold5526
+takes 30.9 ps late at SS and 13.5 ps early at FF, and the input buffer input68 21.0 and 10.3 ps. The hold
+buffers therefore set each pin's share across corners, and the position of the capture flops against the
+reference register sets the share at each corner. Across corners the window holds as well. Setup at SS
+plus 2 times hold at FF is at least 57.33 ps on every capture flop, where 5 ps on each side needs 15 ps.
+The grade shares the window in two ways:
+
+* Rise/fall balance. The rx tree's root chain is built from INVx2 pairs instead of buffers, because every
+  buffer passes a fall later than a rise. This gives the offset at the reference register to the setup of
+  half-word B and takes the offset at the capture flop from the setup of half-word A. Hold barely moves,
+  since both ends of a hold check see the same edge. On release 1.x's tree the pairs took the capture
+  flops' fall-minus-rise from 17.3 to 2.2 ps at SS (placement parasitics). Applied to release 1.2's
+  paths, a 15 ps smaller offset would leave the worst setup at SS near +20 ps for half-word B and near
+  +10 ps for half-word A.
+* PHY hold margin. During repair at global route the rx_data ports' earliest arrival is taken 6 ps before
+  the window, at 22 ps, so the 10 ps hold margin of repair aims for 16 ps of hold against the PHY's 28 ps at
+  SS and FF. On a pin like lane 2's, the 12 ps of FF hold that this adds would cost 25 to 28 ps of its
+  57 ps of setup at SS.
+
+We expect each side to keep at least 5 ps at SS and FF in func and capture on the extracted layout. The
+grade's sign-off run decides it, since the layout, and with it the reference register, is new.
+
+Full-cycle paths
+~~~~~~~~~~~~~~~~
+
+Every other clk_rx path loses 50 ps of period and gets 1.5 ps back as uncertainty. The retime of slip-r2
+under the grade's constraints, in three modes at SS and FF (runs/13_grade_retime.rst), sorts every failing
+endpoint by path class. No hold check fails. Setup fails in three classes, all at SS, with the same figures
+in both modes of each class:
+
+.. list-table:: Failing setup endpoints of release 1.2 at 853 ps
+   :header-rows: 1
+
+   * - class
+     - modes
+     - endpoints
+     - WNS (ps)
+     - TNS (ps)
+   * - crossings and asynchronous inputs
+     - shift, capture
+     - 11
+     - -11.11
+     - -34.80
+   * - counters
+     - func, capture
+     - 2
+     - -3.90
+     - -6.14
+   * - reference update
+     - func, capture
+     - 1
+     - -0.04
+     - -0.04
+   * - PHY capture window, deskew RAM read, crossbar, record path, AXI, other
+     - all
+     - 0
+     -
+     -
+
+The fix planned for each class:
+
+* Crossings and asynchronous inputs. All 11 paths run from rst_sys_n through the sys reset synchronizer's
+  bypass in test mode to the log RAMs' address pins, and 34.2 ps of the worst sit on one net with a
+  fanout of 12. Setup repair in the flow runs in func only, where test_mode is 0 and these paths do not
+  exist, so release 1.x's flow repairs none of them. The grade's ECO stage therefore opens with a session
+  in capture mode that repairs setup (margin 10 ps) before its hold repair, and the shift session follows.
+  A buffer tree on the net is expected to close the class.
+* Counters. Lane 6's error counter (errors[35] and errors[43]) captures behind its clock gate, and the
+  skew against the launch on the main tree costs 34.0 ps after reconvergence credit. The path starts with
+  an INVx1 at 111 ps of slew. The grade's tree is built anew, so the skew is not inherited, and setup
+  repair at 20 ps sizes the inverter and the saturating add.
+* Reference update. u_check[4].u_unit/reference[8]_reg loses 26.5 ps to skew, and its largest cell is an
+  XOR2 with 13 loads at 126 ps of slew. It stays one cycle (Relock loop in the grade, below), so it closes
+  by placement, the tree and sizing at the 20 ps repair margin.
+
+The classes that pass keep the margins that the retime lists, the crossbar +82.73 ps into the check units
+among them. If a class still cannot close by floorplan, placement, tree and sizing, an RTL change is made
+for the grade only, as a patch applied after the slip patch, with the timing report as its reason. It keeps
+every cycle count of the interface specification, passes the same bench and gets its own review row.
+
+Relock loop in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification states the first compare against the new seed at exactly 7 cycles after the
+compare that declares loss of lock, and the lock record 7 above the loss record. Release 1.x's loop takes
+exactly those 7 cycles, so the grade has no spare cycle. The slip path, the crossbar and the reference
+update keep their stages and must close at 853 ps as they stand. The crossbar has about 650 ps for its wire
+and select (release 1.x's 700 ps less 48.5 ps), and the reference update one cycle for the 31-bit state,
+the 48-step advance and both selects.
+
+Test clocks
+~~~~~~~~~~~
+
+The rx OCC passes two pulses of the functional clock per capture trigger, so at 853 ps in the grade. The
+capture constraints time them at that period, and the OCC check runs at the grade's period in RTL and on
+the final netlist with SDF. On slip-r2's netlist at 853 ps the gate-level check passes, and the shortest
+functional phase of the rx tree is 404.3 ps at SS, 94.8% of the half period, and 418.7 ps at FF. The check
+measures every capture pulse against its leaf's own functional phases and only reports the 95% line
+against the ideal half period. The rise/fall balance lengthens the short low phase toward 426.5 ps.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gray pointers, FIFO entries, bridge fields, the TEST_CAPTURE select, the reset pins, test_capture, and
+rx_data in shift all take the bound of 850 ps in every mode, still under one clk_rx period, with their
+false hold paths as before. In func the retime leaves +363.01 ps. The reset paths in test mode are the
+failing class above.
+
+Layout
+~~~~~~
+
+.. list-table:: What the grade changes in the flow
+   :header-rows: 1
+
+   * - stage
+     - release 1.x
+     - 56G grade
+   * - synthesis
+     - 903 ps
+     - 853 ps, which gives the same netlist (54,806 cells, 8.4% SLVT in g56-r2), so closure comes from
+       placement, the tree and repair
+   * - floorplan
+     - die from the first synthesis
+     - release 1.2's die kept exactly (168.75 x 162.54 um), with routing and cut obstructions on every
+       layer in the 4 um strip along both notch edges
+   * - power grid
+     - straps to the edges, cut back by the notch ECO in release 1.1
+     - no supply shape in the strip (0 supply boxes within 4 um of the notch in g56-r2's grid stage, where
+       release 1.0's grid stage in build/ripple_lm/pdn has 740), and no notch ECO
+   * - routing
+     - about 1,405 um of signal wire in the strip (route-r12), one clk_rx leaf net among it
+     - no wire in the strip
+   * - clock tree
+     - buffer chain at the rx root
+     - INVx2 pairs at the rx root, and pairs added until the mean arrival is back on its 350 ps target
+   * - setup repair at the tree and at global route
+     - 10 ps margin
+     - 20 ps margin
+   * - hold repair at global route
+     - PHY window as given
+     - rx_data's minimum input delay 6 ps earlier during repair
+   * - shift hold repair in the ECO stage
+     - 10 ps margin
+     - 15 ps margin
+
+Placement of the grade (g56-r2, ideal clocks and placement parasitics) reads -23.31 ps of setup with
+-155.93 ps TNS at SS, where release 1.x's placement, unchanged since route-r10, reads +28.28 ps at 903 ps.
+After the tree and repair at the 20 ps margin, the first trial (g56-r1, 8 threads) read +0.35 ps and g56-r2
+reads -2.55 ps with -7.49 ps TNS, both on placement parasitics. In g56-r2 the inverter pairs took the rx
+capture flops' fall-minus-rise from 13.8 to 5.4 ps at SS (estimated), with one pair added at the root.
