@@ -10,8 +10,8 @@ $(addsuffix -%,$(GRADES)):
 ifneq ($(GRADE),)
 .PHONY: grade-design
 
-# The bound on the reset pins' test-mode paths drops to 850 ps, which no
-# func repair sees, so the grade's ECO repairs capture before shift.
+# The grade's ECO opens with a capture session, which shares each PHY
+# capture flop's window between setup and hold, before the shift session.
 ECO_MODES := capture shift
 
 # The design description of the patched copy, with clk_rx and every bench

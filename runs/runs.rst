@@ -222,3 +222,37 @@ views with a 10% derate, so every slack here is an estimate.
      - identical to route-r12 up to the notch ECO and to slip-r2 after; SIGNOFF PASS with --release in
        both configurations, 27 of 27 steps, 3 h 26 min
      - :doc:`12_slip_eco`
+   * - retime-r1
+     - 751420a
+     - slip-r2's database timed with the 56G grade's constraints, every mode at SS and FF
+     - -11.1 (crossings, test modes), -3.9 (func)
+     - -0.04 (shift and capture), -0.006 (func)
+     - +3.7 (func, FF)
+     - -
+     - -
+     - 28 failing setup endpoints in three classes, none in hold; release 1.x's constraints give the
+       sign-off figures to 0.01 ps
+     - :doc:`13_grade_retime`
+   * - g56-r1
+     - before 751420a
+     - 56G grade, placement and tree at 8 threads (a trial; the grade is pinned at 7)
+     - -23.3 (placement), +0.35 (tree, repaired)
+     - -0.156 (placement)
+     - +6.8 (tree, flow)
+     - -
+     - -
+     - synthesis at 853 ps gives release 1.2's netlist (54,806 cells); die, rows and pins kept; 0 supply
+       shapes within 4 um of the notch
+     - this table
+   * - route-r14
+     - 8344b3a
+     - release 1.x's stages from a clean checkout (``make signoff-release``), beside g56-r2
+     - as route-r13
+     - as route-r13
+     - as route-r13
+     - 0
+     - 0
+     - every stage database, both synthesis netlists, the slip ECO plan and DEF equal route-r13's byte for
+       byte with the grade-aware constraint files and flow; 1 h 29 min on 8 threads, largest process
+       13.4 GB
+     - this table
