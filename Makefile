@@ -54,8 +54,14 @@ endif
 TOOLS += grade $(GRADE) $(RX_PERIOD_PS) $(PHY_WINDOW_PS) $(CROSSING_BOUND_PS)
 
 # The checks of release 1.2's patched copy and database run on the grade's
-# copy and its final database.
-SLIP_CHECK_STAGE := final
+# copy and its last database, the PHY window trim's.
+SLIP_CHECK_STAGE := trim
+
+# The grade's grid stops at the notch strip by itself, so its M9 straps end
+# elsewhere than the notch ECO's cut ones, and its bump landing points are
+# its own.
+POWER_SOURCES    := signoff/power_sources_56g.toml
+POWER_SOURCES_DB := $(BUILD)/final/$(DESIGN).odb
 endif
 
 # A stage's own settings for the grade join its hash.
@@ -116,6 +122,7 @@ include flow/notch_eco.mk
 include flow/slip_eco.mk
 include flow/slip_checks.mk
 include flow/grade.mk
+include flow/grade_trim.mk
 include flow/views.mk
 include flow/picture.mk
 include flow/doc.mk
@@ -150,4 +157,4 @@ signoff:
 signoff-release: $(NOTCH_DB) $(SLIP_DB) $(SLIP_DESIGN)
 
 signoff-grade:
-	$(MAKE) --no-print-directory GRADE=56g final grade-design
+	$(MAKE) --no-print-directory GRADE=56g trim grade-design

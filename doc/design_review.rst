@@ -6,7 +6,7 @@ test or run that covers it. Bench runs are runs of the top-level testbench, name
 DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a second one. RV-5 came from a
 scratch run of the top-level bench after release 1.0. Rows GR-1 to GR-9 came from a reading of the plan's
 Speed grade 56G section (release 2.0) against the RIPPLE-LM requirements. Where the grade's own layout must
-show the fix, the row names the make target or sign-off check and reads "grade sign-off run, pending".
+show the fix, the row names the make target or sign-off check and what run g56-r2 gave there.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,10 @@ show the fix, the row names the make target or sign-off check and reads "grade s
      - The plan derives the window of each capture flop (at least 60.94 ps at SS and 140.62 ps at FF) and
        shares it by the rise/fall balance (GR-2) and a PHY hold margin in repair at global route (rx_data's
        earliest arrival at 22 ps). Each side must keep at least 5 ps at SS and FF in func and capture.
-     - Retime of slip-r2 (runs/13_grade_retime.rst) for the figures. signoff run
-       signoff/ripple_lm_56g.toml (setup, hold and port budgets in func and capture at SS, TT and FF),
-       grade sign-off run, pending
+     - Retime of slip-r2 (runs/13_grade_retime.rst) for the figures. g56-r2 sign-off: the PHY window
+       passes in func and capture at every corner, but by +0.6 ps of setup at SS and +0.3 ps of hold at FF
+       on lane 0, whose capture clock is late in wire. The 5 ps per side is not reached (open, README and
+       runs/14_grade_layout.rst).
    * - GR-2
      - medium
      - The rx leaves see the fall 19.9 ps after the rise at SS and 6.4 ps at FF (route-r12). The PHY launches
@@ -156,8 +157,8 @@ show the fix, the row names the make target or sign-off check and reads "grade s
        arrival is back on target. Estimated on placement parasitics, the fall-minus-rise of the capture flops
        went from 17.3 to 2.2 ps on release 1.x's tree and from 13.8 to 5.4 ps in g56-r2. About 15 ps of SS
        setup moves from half-word A (+25.31 ps in release 1.2 at 853 ps) to half-word B.
-     - make 56g-clock-phases on the grade's final database and SPEF (PHASES_DB, PHASES_SPEF and a
-       PHASES_RST of the grade), and the grade's sign-off timing, grade sign-off run, pending
+     - g56-r2's sign-off timing passes on both half-words. The grade's duty-cycle table (make clock-phases
+       on its database) was not run.
    * - GR-3
      - medium
      - Sign-off refers the input budgets to the register nearest the rx tree's mean arrival, picked at each
@@ -166,8 +167,8 @@ show the fix, the row names the make target or sign-off check and reads "grade s
        The grade's layout is new, so its register is too, and a like move at +3.71 ps of FF hold fails.
      - Each side of the PHY window keeps at least 5 ps at SS and FF (GR-1), which covers a move of that
        size. The choice itself is sign-off's and is not changed.
-     - signoff run signoff/ripple_lm_56g.toml on the grade's layout, with the register it picks, grade
-       sign-off run, pending
+     - g56-r2: sign-off read the worst PHY hold 2.4 ps below the flow's own figure, and the window keeps
+       +0.6 ps of setup and +0.3 ps of hold on lane 0, so a move of 4.9 ps would fail. Open (README).
    * - GR-4
      - high
      - The plan kept 2 spare relock cycles for register stages on the crossbar and slip wires, but the
@@ -178,19 +179,18 @@ show the fix, the row names the make target or sign-off check and reads "grade s
      - The plan now gives the grade no spare cycle. The crossbar and the reference update close in their
        own cycles by placement, the tree and sizing at the 20 ps repair margin, and the RTL is release
        1.2's. A stage would need a change of the specification and a review row of its own.
-     - Equivalence of the grade's netlist with the patched RTL and the timing of u_check[*].u_unit at SS in
-       the grade's sign-off, and '+test=relock' in the grade's bench with its note of "0 not 7", grade
-       sign-off run, pending
+     - g56-r2 sign-off: equivalence with the patched RTL and setup in func and capture at SS pass, and the
+       bench passes every run at 853 ps. The bench still does not enforce exactly 7 cycles.
    * - GR-5
      - high
      - Crossings and asynchronous inputs at 850 ps. On release 1.2's layout 11 endpoints fail in shift and
        capture at SS (-11.11 ps, TNS -34.80 ps), all from rst_sys_n through the sys reset synchronizer's
        bypass to the log RAMs' address pins, with 34.2 ps on one net of fanout 12. The flow repairs setup in
        func only, where these paths do not exist.
-     - The grade's ECO stage runs a capture-mode session first, which repairs setup at a 10 ps margin
-       before hold (flow/grade_56g/eco.tcl).
-     - signoff run signoff/ripple_lm_56g.toml (max_delay_ns 0.85 in every mode), grade sign-off run,
-       pending
+     - A setup repair in a capture-mode session of the ECO stage was planned, but it crashed OpenROAD on
+       the routed database (runs/14_grade_layout.rst) and was taken out. The grade's new layout meets the
+       bound without it.
+     - g56-r2 sign-off: timing passes in every mode, the 850 ps bound included.
    * - GR-6
      - low
      - In release 1.x about 1,405 um of signal wire on M2 to M6 runs within 4 um of the notch edges, nearest
@@ -200,16 +200,17 @@ show the fix, the row names the make target or sign-off check and reads "grade s
      - The grade blocks every routing and cut layer in the 4 um strip from the floorplan on (40 obstructions
        in g56-r2), so neither the grid nor the router puts a shape there. g56-r2's grid stage has no supply
        box within 4 um of the notch, against 740 in release 1.0's.
-     - make GRADE=56g slip-notch-table (the Notch table of the grade's database, where every signal layer
-       must read 0 within 4 um) and make GRADE=56g slip-check-views, grade sign-off run, pending. No
-       check fails on a signal wire in the strip.
+     - make 56g-slip-notch-table on g56-r2: 0 shapes within 4 um on every layer, nearest signal wire
+       4.075 um (M3), nearest supply strap 4.089 um, supply pins 5.000 um. make 56g-slip-check-views
+       passes. The strip's obstructions cost the row below the horizontal edge its VSS vias (IR drop,
+       open).
    * - GR-7
      - medium
      - Shift hold at FF is +2.1 ps in release 1.2 (scan_in[13] to u_counters[0].u_unit/errors_snap[28]_reg,
        slip-r2 sign-off) and the same under the grade's constraints. The grade's trees are new, and the
        scan ports may land below zero.
      - Shift hold repair in the ECO stage aims 15 ps above zero instead of 10.
-     - signoff run signoff/ripple_lm_56g.toml (hold in shift at FF), grade sign-off run, pending
+     - g56-r2 sign-off: shift hold +0.7 ps at FF, met but thinner than release 1.2's. Open (README).
    * - GR-8
      - low
      - The gate-level OCC check with SDF on slip-r2's netlist at 853 ps passes, but the shortest functional
@@ -219,8 +220,9 @@ show the fix, the row names the make target or sign-off check and reads "grade s
      - None to the check. The requirement asks for two functional-period pulses and no shorter pulse, which
        the check judges at every leaf against its own functional phases, and the half-cycle paths are timed
        on the real edges. The rise/fall balance (GR-2) lengthens the rx phase.
-     - make GRADE=56g slip-occ-gate on the grade's final netlist at SS and FF and make GRADE=56g
-       occ-check in RTL, grade sign-off run, pending
+     - g56-r2: make 56g-slip-occ-gate passes at SS and FF, with the shortest functional rx phase at
+       97.8% of the half period at SS (417.0 ps) and sys at 94.0%; make 56g-occ-check passes in RTL (676
+       triggers).
    * - GR-9
      - medium
      - Full-cycle paths at 853 ps on release 1.2's layout fail in func and capture at SS: lane 6's error
@@ -228,8 +230,7 @@ show the fix, the row names the make target or sign-off check and reads "grade s
        reference update by 0.04 ps (retime of slip-r2).
      - The grade's tree is built anew, and setup repair aims 20 ps above zero at the tree and at global
        route. After the tree g56-r2 reads -2.55 ps (TNS -7.49 ps) on placement parasitics.
-     - signoff run signoff/ripple_lm_56g.toml (setup in func and capture at SS), grade sign-off run,
-       pending
+     - g56-r2 sign-off: setup passes in func and capture at SS.
 
 Closed findings
 ---------------

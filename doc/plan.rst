@@ -799,9 +799,9 @@ The fix planned for each class:
 * Crossings and asynchronous inputs. All 11 paths run from rst_sys_n through the sys reset synchronizer's
   bypass in test mode to the log RAMs' address pins, and 34.2 ps of the worst sit on one net with a
   fanout of 12. Setup repair in the flow runs in func only, where test_mode is 0 and these paths do not
-  exist, so release 1.x's flow repairs none of them. The grade's ECO stage therefore opens with a session
-  in capture mode that repairs setup (margin 10 ps) before its hold repair, and the shift session follows.
-  A buffer tree on the net is expected to close the class.
+  exist, so release 1.x's flow repairs none of them. A setup repair in a capture-mode session of the ECO
+  stage was planned, but resizing on the routed database crashed OpenROAD, and the grade's new layout
+  meets the bound without it (g56-r2, runs/14_grade_layout.rst).
 * Counters. Lane 6's error counter (errors[35] and errors[43]) captures behind its clock gate, and the
   skew against the launch on the main tree costs 34.0 ps after reconvergence credit. The path starts with
   an INVx1 at 111 ps of slew. The grade's tree is built anew, so the skew is not inherited, and setup
@@ -879,9 +879,24 @@ Layout
    * - shift hold repair in the ECO stage
      - 10 ps margin
      - 15 ps margin
+   * - PHY window in the ECO stage
+     - left to hold repair
+     - a capture-mode session shares each capture flop's window by the delay cells of its own lane bit
+       (flavour changes, a buffer at the D pin, a bypass of a shared one)
+   * - after the final stage
+     - nothing
+     - a trim stage changes buffer flavours on the PHY paths, with footprints and wires kept
 
 Placement of the grade (g56-r2, ideal clocks and placement parasitics) reads -23.31 ps of setup with
 -155.93 ps TNS at SS, where release 1.x's placement, unchanged since route-r10, reads +28.28 ps at 903 ps.
 After the tree and repair at the 20 ps margin, the first trial (g56-r1, 8 threads) read +0.35 ps and g56-r2
 reads -2.55 ps with -7.49 ps TNS, both on placement parasitics. In g56-r2 the inverter pairs took the rx
 capture flops' fall-minus-rise from 13.8 to 5.4 ps at SS (estimated), with one pair added at the root.
+
+At sign-off g56-r2 passes every timing check, but its PHY window keeps only +0.6 ps of setup at SS and
++0.3 ps of hold at FF, both on lane 0, so the 5 ps per side that this section asks for is not reached.
+Lane 0's capture flops sit in the die's south-west corner, and their clock comes 11 to 13 ps after the rx
+mean at both corners. That lateness is mostly wire, which does not shrink at FF as cells do, so it takes
+more from FF hold than it gives SS setup, and lane 0's sum is the smallest. The next tree must give each
+lane's capture flops a clock of their own, driven from nearer the root and placed on purpose, so that
+their arrival sits at the mean in cells rather than wire (runs/14_grade_layout.rst).

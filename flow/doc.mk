@@ -73,3 +73,26 @@ slip-compare: slip-changes
 	  --after-run "$(RUN), release 1.2" --after-report build/signoff/ripple_lm_slip/report.json \
 	  --after-clocks $(STEP_LOGS)/slip_clocks.log --after-cells $(STEP_LOGS)/slip_cells.log \
 	  --changes $(SLIP_CHANGES) --out $(SLIP_COMPARE)
+
+# RELEASE 1.2 AGAINST THE 56G GRADE
+# From the release runs of both: each sign-off report and the clock and cell
+# checks of a make signoff (STEP_LOGS), or files named in their place.
+GRADE_COMPARE ?= runs/14_grade_compare.rst
+BEFORE_RUN    ?=
+AFTER_RUN     ?=
+BEFORE_REPORT ?= build/signoff/ripple_lm_slip/report.json
+AFTER_REPORT  ?= build/signoff/ripple_lm_56g/report.json
+BEFORE_CLOCKS ?= $(STEP_LOGS)/slip_clocks.log
+BEFORE_CELLS  ?= $(STEP_LOGS)/slip_cells.log
+AFTER_CLOCKS  ?= $(STEP_LOGS)/g56_clocks.log
+AFTER_CELLS   ?= $(STEP_LOGS)/g56_cells.log
+
+.PHONY: grade-compare
+
+grade-compare:
+	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "BEFORE_RUN and AFTER_RUN must name the runs" >&2; false; }
+	python3 scripts/release_compare.py --power $(if $(ANY_VERDICT),--any-verdict) \
+	  --before-run "$(BEFORE_RUN), release 1.2" --before-report $(BEFORE_REPORT) \
+	  --before-clocks $(BEFORE_CLOCKS) --before-cells $(BEFORE_CELLS) \
+	  --after-run "$(AFTER_RUN), 56G grade" --after-report $(AFTER_REPORT) \
+	  --after-clocks $(AFTER_CLOCKS) --after-cells $(AFTER_CELLS) --out $(GRADE_COMPARE)

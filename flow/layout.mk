@@ -53,14 +53,15 @@ $(SCAN_NETLIST): $(PLACE_DB) tests/scan_shift/write_netlist.tcl
 	  || { tail -20 $(@D)/write_netlist.log; false; }
 
 scan-shift: $(SCAN_NETLIST)
-	SCAN_SHIFT_DIR=$(BUILD)/scan_shift NETLIST=$(SCAN_NETLIST) tests/scan_shift/run.sh
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_REPORT=$(BUILD)/place/scan_chains.rpt \
+	  tests/scan_shift/run.sh
 
 # POWER SOURCES
 # signoff feeds each rail at the bump landing points on the M9 straps of the
 # notch ECO's database. The committed file must match what that database gives.
-POWER_SOURCES       := signoff/power_sources.toml
+POWER_SOURCES       ?= signoff/power_sources.toml
 POWER_SOURCES_FRESH := $(BUILD)/power_sources/power_sources.toml
-POWER_SOURCES_DB    := $(BUILD)/notch_eco/$(DESIGN).odb
+POWER_SOURCES_DB    ?= $(BUILD)/notch_eco/$(DESIGN).odb
 
 .PHONY: power-sources check-power-sources
 

@@ -47,7 +47,8 @@ $(SLIP_SCAN_NETLIST): $(abspath $(SLIP_CHECK_DB)) tests/scan_shift/write_netlist
 	  > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; false; }
 
 slip-scan-shift: $(SLIP_SCAN_NETLIST)
-	SCAN_SHIFT_DIR=$(SLIP_SCAN_DIR) NETLIST=$(SLIP_SCAN_NETLIST) tests/scan_shift/run.sh
+	SCAN_SHIFT_DIR=$(SLIP_SCAN_DIR) NETLIST=$(SLIP_SCAN_NETLIST) SCAN_CHAIN_REPORT=$(BUILD)/place/scan_chains.rpt \
+	  tests/scan_shift/run.sh
 
 slip-occ-gate:
 	$(slip_database)

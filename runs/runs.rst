@@ -256,3 +256,15 @@ views with a 10% derate, so every slack here is an estimate.
        byte with the grade-aware constraint files and flow; 1 h 29 min on 8 threads, largest process
        13.4 GB
      - this table
+   * - g56-r2
+     - 751420a to cc46138
+     - 56G grade at 7 threads, synthesis to the final stage; the ECO stage ran four times (two crashed in
+       setup repair, one was stopped to refine the PHY window sharing)
+     - -4.85 (global route), -0.28 (sign-off, final stage)
+     - -0.030 (final stage, flow)
+     - -1.57 (func, FF, sign-off, final stage), +0.73 (shift, FF)
+     - 0
+     - 0
+     - every miss on lane 0's PHY capture flops; scan shift first failed 4 chains on release 1.x's chain
+       report; supply straps end 5.000 um from the notch; IR read 15.0% with release 1.1's bump points
+     - :doc:`14_grade_layout`

@@ -141,6 +141,13 @@ def check_lef(path, top, ports, database):
         fail("lef: no obstruction at the north-east corner states the notch")
     else:
         notch_box = (min(x for x, _ in corners), min(y for _, y in corners), width, height)
+        # A layout that blocks every layer in the keep-out strip along the
+        # notch edges gets one obstruction for notch and strip together.
+        strip_x, strip_y = database["notch"][0] - KEEP_OUT_UM, database["notch"][1] - KEEP_OUT_UM
+        if abs(notch_box[0] - strip_x) <= POSITION_TOLERANCE_UM and abs(notch_box[1] - strip_y) <= POSITION_TOLERANCE_UM:
+            print(f"lef: obstruction from x {notch_box[0]}, y {notch_box[1]} covers the notch and its "
+                  f"{KEEP_OUT_UM} um strip")
+            notch_box = (database["notch"][0], database["notch"][1], width, height)
         print(f"lef: notch x {notch_box[0]} to {width}, y {notch_box[1]} to {height}")
         expected = (width * NOTCH_FRACTION[0], height * NOTCH_FRACTION[1])
         if abs(notch_box[0] - expected[0]) > 1.0 or abs(notch_box[1] - expected[1]) > 1.0:

@@ -11,14 +11,14 @@ def fail(message):
     sys.exit(1)
 
 
-def figures(path):
+def figures(path, any_verdict=False):
     try:
         report = json.load(open(path))
     except (OSError, ValueError) as error:
         fail(f"{path}: {error}")
-    if report.get("verdict") != "PASS":
+    if report.get("verdict") != "PASS" and not any_verdict:
         fail(f"{path} has the verdict {report.get('verdict')}")
-    return report["figures"]
+    return report["figures"], report.get("verdict")
 
 
 def clocks(path):
@@ -53,15 +53,17 @@ def main():
         parser.add_argument(f"--{side}-report", required=True)
         parser.add_argument(f"--{side}-clocks", required=True)
         parser.add_argument(f"--{side}-cells", required=True)
-    parser.add_argument("--changes", required=True)
+    parser.add_argument("--changes", help="an ECO's change summary, where the later run is an ECO")
+    parser.add_argument("--power", action="store_true", help="add a row for the total power")
+    parser.add_argument("--any-verdict", action="store_true", help="take the later run's figures whatever its verdict")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    before = figures(args.before_report)
-    after = figures(args.after_report)
+    before, _ = figures(args.before_report)
+    after, after_verdict = figures(args.after_report, args.any_verdict)
     trees = (clocks(args.before_clocks), clocks(args.after_clocks))
     cell_counts = (cells(args.before_cells), cells(args.after_cells))
-    changes = open(args.changes).read()
+    changes = open(args.changes).read() if args.changes else ""
 
     rows = []
 
@@ -96,12 +98,16 @@ def main():
                         ("drc_violations", "DRC violations")):
         rows.append((title, *(f"{data[name]:,.1f}" if isinstance(data[name], float) and not data[name].is_integer()
                               else f"{int(data[name]):,}" for data in (before, after))))
+    if args.power:
+        rows.append(("total power at SS (mW)", *(f"{data['power_mw']:.1f}" for data in (before, after))))
     for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
+        if not args.changes:
+            break
         rows.append((f"{name.replace('_', ' ')} ([frozen], against each release's start)",
                      *(f"{int(data[name])}" for data in (before, after))))
 
     summary = [line for line in changes.splitlines() if re.match(r"^(cells|nets|special)", line)]
-    if len(summary) < 8:
+    if args.changes and len(summary) < 8:
         fail(f"{args.changes} has no summary")
 
     lines = [f".. Written by scripts/release_compare.py from the sign-off, clock and cell checks of runs "
@@ -110,8 +116,11 @@ def main():
              "   * - figure", f"     - {args.before_run}", f"     - {args.after_run}"]
     for figure, old, new in rows:
         lines += [f"   * - {figure}", f"     - {old}", f"     - {new}"]
-    lines += ["", "The ECO's changes against its start database, from the DEF of each:", ""]
-    lines += [f"- {line}" for line in summary]
+    if after_verdict != "PASS":
+        lines += ["", f"The verdict of {args.after_run} is {after_verdict}."]
+    if args.changes:
+        lines += ["", "The ECO's changes against its start database, from the DEF of each:", ""]
+        lines += [f"- {line}" for line in summary]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"Table written to {args.out}")

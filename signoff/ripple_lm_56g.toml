@@ -1,10 +1,10 @@
-include = ["signoff/ripple_lm_56g.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ripple_lm_56g.limits.toml", "signoff/power_sources_56g.toml"]
 design = "build/ripple_lm_56g/design.json"
 
 [files]
 synth = "build/ripple_lm_56g/synth/ripple_lm.v"
-odb = "build/ripple_lm_56g/final/ripple_lm.odb"
-gds = "build/ripple_lm_56g/final/ripple_lm.gds"
+odb = "build/ripple_lm_56g/trim/ripple_lm.odb"
+gds = "build/ripple_lm_56g/trim/ripple_lm.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -6,13 +6,45 @@ lanes, puts them in logical order and checks 384 bits every cycle against self-s
 PRBS31 references. Errors are counted per lane and logged as 64-bit records in a 1,024-record log that is
 read out over AXI4-Stream. Configuration goes over a byte-wide register ring. The block is one flat level,
 `ripple_lm`, in ASAP7 at 1.107 GHz (clk_rx), with clk_sys at 1.0 GHz, clk_ring at 200 MHz and clk_scan at
-100 MHz, in the modes func, shift and capture.
+100 MHz, in the modes func, shift and capture. Release 2.0, the 56G grade, is the same block for 56.25 Gb/s
+lanes, with clk_rx at 1.172 GHz (853 ps), laid out anew in the same outline and pins.
 
-![Released layout, slip ECO database of run slip-r2](runs/slip_r2_layout.png)
+![56G grade layout, trim stage database of run g56-r2](runs/g56_r2_layout.png)
 
-The picture is the released layout, the slip ECO's database of run slip-r2: the L outline with the PLL's
-notch and its keep-out (hatched), the twelve RAMs in grey, the cells coloured by unit, and the clk_rx,
-clk_sys and ring/scan clock trees drawn over them.
+The picture is the 56G grade's layout, the last database of run g56-r2 (its PHY window trim stage): the L
+outline with the PLL's notch and its keep-out (hatched), the twelve RAMs in grey, the cells coloured by
+unit, and the clk_rx, clk_sys and ring/scan clock trees drawn over them. Release 1.2's layout is
+runs/slip_r2_layout.png.
+
+## Release 2.0 (56G grade), not yet signed off
+
+The 56G grade runs clk_rx at 853 ps for 56.25 Gb/s lanes. Everything else is release 1.2's: the function
+(rtl/ with the slip patch), the die, rows, pins and pin order, the twelve RAMs, the other clocks, the modes
+and every target. Its limits are signoff/ripple_lm_56g.limits.toml, and signoff/ripple_lm_56g.toml sets
+the clk_rx period, the PHY window (28 to 189 ps after each edge) and the 850 ps bound of the crossings as
+mode variables, which the same constraint files read. `make GRADE=56g TARGET` (or `make 56g-TARGET`)
+builds it in build/ripple_lm_56g, at 7 threads, from a patched copy of the RTL. Each stage takes its grade
+settings from flow/grade_56g/, which release 1.x never reads.
+
+- Retiming release 1.2's layout at 853 ps failed 28 setup endpoints, all at SS, and no hold
+  ([runs/13_grade_retime.rst](runs/13_grade_retime.rst)). The plan (Speed grade 56G) derives the PHY
+  capture window at SS and FF and how it is shared, and the design review has rows GR-1 to GR-9.
+- The grade's floorplan blocks every layer in the 4 um strip along both notch edges, so the grid leaves no
+  supply shape and the router no wire there, with no ECO cut.
+- The rx tree's root chain is built of inverter pairs, so both edges pass alike. Repair aims 20 ps above
+  setup. The ECO stage shares each PHY capture flop's window between setup and hold with the delay cells
+  of its own lane bit, and a trim stage after the final one changes buffer flavours where a flop is still
+  a few picoseconds short, with every footprint and wire kept
+  ([runs/14_grade_layout.rst](runs/14_grade_layout.rst)).
+- `signoff run signoff/ripple_lm_56g.toml --release` on run g56-r2 gave **SIGNOFF FAIL**: 28 checks
+  passed, and static IR drop failed at 14.98% on VSS. The row of cells just below the horizontal notch
+  edge, from x 107 to 168 um, has a VSS rail with no via up to the straps, because the strip's
+  obstructions kept the grid generator's vias off it. Closing it needs a new grid and placement. Every
+  timing check passes, with thin margins: setup +0.6 ps at SS and hold +0.3 ps at FF on lane 0's PHY
+  capture flops, and shift hold +0.7 ps at FF. signoff/pending lists the misses.
+- Release 1.0 to 1.2 build as before: route-r14 rebuilt every stage of release 1.x from a clean checkout
+  (8344b3a) beside the grade's chain, and each database equals route-r13's byte for byte.
+  `signoff run signoff/ripple_lm_slip.toml --release` on it gave SIGNOFF PASS (31 checks).
 
 ## Release 1.2
 
@@ -113,44 +145,67 @@ documents.
 ## Targets and results
 
 Release 1.2's layout figures are from run slip-r2, the slip ECO on notch-r1's database, and its sign-off
-release run (SIGNOFF PASS, 31 checks). Function figures come from the same run, on the patched RTL and
+release run (SIGNOFF PASS, 31 checks). The 56G grade's figures are from run g56-r2 at commit cc46138 with
+the trim stage of the release commit, from `signoff run signoff/ripple_lm_56g.toml --release` (SIGNOFF
+FAIL, 28 checks passed) and the own checks run on its trim database. The grade's specification differs in
+clk_rx (853 ps), the PHY window and the crossings' bound; every other target is the same. Function figures come from the same run, on the patched RTL and
 bench. The clean release run route-r13 gave the same figures in both configurations (runs/12). Each row
 names its run, and release 1.1's figures are in runs/12 beside them. Slack rests on
 typical-only RAM views with a 10% derate and is an estimate.
 
-| target | specification | measured | run | state |
+| target | specification | release 1.2 (slip-r2, route-r13) | 56G grade (g56-r2) | state (1.2 / 56G) |
 |---|---|---|---|---|
-| compared bits per clk_rx cycle | 384 | 384 | bench workload, slip-r2 | met |
-| size | about 50,000 cells | 49,997 logic cells (54,806 with buffers and ties) | synthesis of the patched copy, slip-r2 | met |
-| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the patched bench passes at 3 and 4 (24 of 24 runs) | `make slip-bench-records` on slip-r2 | met |
-| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | slip-r2 | met |
-| setup, func, SS / TT / FF | slack >= 0 | +18.1 / +89.3 / +123.5 ps | slip-r2 | met |
-| hold, func, SS / TT / FF | slack >= 0 | +7.9 / +10.4 / +5.7 ps | slip-r2 | met |
-| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +14.0 / +8.3 / +2.1 ps (SS / TT / FF) | slip-r2 | met |
-| setup and hold, capture | slack >= 0 | setup +18.1 ps, hold +7.9 / +10.4 / +5.7 ps (SS / TT / FF) | slip-r2 | met |
-| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | slip-r2 | met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) | `make slip-check-clocks` on slip-r2 | met |
-| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted | `make slip-check-clocks` on slip-r2 | met |
-| starting utilization over the L | 53% | 52.99% | placement of route-r10 (unchanged since) | met |
-| region density at placement | at most 65% | 60.0% (deskew columns) | scripts/check_floorplan.tcl in route-r12 (placement unchanged by the ECO) | met |
-| SLVT share | at most 28% of cells | 4.01% | `make slip-check-cells` on slip-r2 | met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um | `make slip-check-views` on slip-r2 | met |
-| signal layers | M1 to M7 | routing check passes, 0 router violations | slip-r2 | met |
-| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, unchanged from release 1.1 | slip-r2 | met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); ECO netlist with SDF at SS and FF: passes | tests/occ_check, `make slip-occ-gate` on slip-r2 | met |
-| reset four-state check | no unknown control output | passes on the patched RTL | `make slip-reset-x` | met in RTL simulation |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | slip-r2 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | slip-r2 | met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the ECO netlist | `make slip-scan-shift` on slip-r2 | met |
-| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes | slip-r2 | met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | slip-r2 | met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the slip ECO database; views check passes | `make slip-check-views` on slip-r2 | met |
-| slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's | slip-r2 | met |
-| functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass | slip-r2 | met |
-| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes | notch-r1 | met |
-| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2, and with `--release` in both configurations in the clean `make signoff` route-r13 (27 of 27 steps); release 1.1: notch-r1, route-r12 and route-r13; release 1.0: route-r11 | slip-r2, route-r13 | met |
+| compared bits per clk_rx cycle | 384 | 384 (bench workload, slip-r2) | 384 (bench at 853 ps) | met / met |
+| size | about 50,000 cells | 49,997 logic cells (54,806 with buffers and ties) (synthesis of the patched copy, slip-r2) | the same netlist, 49,997 logic cells (54,806) | met / met |
+| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the patched bench passes at 3 and 4 (24 of 24 runs) (`make slip-bench-records` on slip-r2) | the patched bench passes at 3 and 4 at 853 ps (`make 56g-slip-bench-records`) | met / met |
+| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) (slip-r2) | 27,429 um2, the same die | met / met |
+| setup, func, SS / TT / FF | slack >= 0 | +18.1 / +89.3 / +123.5 ps (slip-r2) | +0.6 / +72.1 / +108.1 ps | met / met |
+| hold, func, SS / TT / FF | slack >= 0 | +7.9 / +10.4 / +5.7 ps (slip-r2) | +5.7 / +6.6 / +0.3 ps | met / met, thin at FF |
+| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +14.0 / +8.3 / +2.1 ps (SS / TT / FF) (slip-r2) | setup +27.5 ps, hold +3.4 / +2.5 / +0.7 ps | met / met, thin at FF |
+| setup and hold, capture | slack >= 0 | setup +18.1 ps, hold +7.9 / +10.4 / +5.7 ps (SS / TT / FF) (slip-r2) | setup +0.6 ps, hold +5.7 / +6.6 / +0.3 ps | met / met, thin at FF |
+| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes (slip-r2) | 25.6 ps and 8 ps; sdc check passes | met / met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) (`make slip-check-clocks` on slip-r2) | 358.3 and 359.5 ps at SS, extracted (`make 56g-slip-check-clocks`) | met / met |
+| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted (`make slip-check-clocks` on slip-r2) | at most 55.9 ps | met / met |
+| starting utilization over the L | 53% | 52.99% (placement of route-r10 (unchanged since)) | 52.99% (`make 56g-check-floorplan`) | met / met |
+| region density at placement | at most 65% | 60.0% (deskew columns) (scripts/check_floorplan.tcl in route-r12 (placement unchanged by the ECO)) | passes (`make 56g-check-floorplan`) | met / met |
+| SLVT share | at most 28% of cells | 4.01% (`make slip-check-cells` on slip-r2) | 3.99% (`make 56g-slip-check-cells`) | met / met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um (`make slip-check-views` on slip-r2) | no shape of any layer within 4 um: supply straps end 5.000 um from the notch | met / met |
+| signal layers | M1 to M7 | routing check passes, 0 router violations (slip-r2) | routing check passes, 0 router violations | met / met |
+| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, unchanged from release 1.1 (slip-r2) | 14.98% VSS (94.4 mV) on one row below the notch edge | met / **missed** |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); ECO netlist with SDF at SS and FF: passes (tests/occ_check, `make slip-occ-gate` on slip-r2) | RTL at 853 ps passes (676 triggers); trim netlist with SDF at SS and FF passes | met / met |
+| reset four-state check | no unknown control output | passes on the patched RTL (`make slip-reset-x`) | passes on the patched RTL at 853 ps | met / met |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches (slip-r2) | 99.5% of lines, 99.1% of branches | met / met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` (slip-r2) | 28 of 30, 20 of 20 | met / met |
+| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the ECO netlist (`make slip-scan-shift` on slip-r2) | 16, every chain shifts on the trim netlist (`make 56g-slip-scan-shift`) | met / met |
+| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes (slip-r2) | 0 DRC violations, LVS passes | met / met |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) (slip-r2) | passes (15 of 15 items) | met / met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the slip ECO database; views check passes (`make slip-check-views` on slip-r2) | written from the trim database; views check passes; pin table equals release 1.2's but for the supply pins' ends | met / open |
+| slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's (slip-r2) | the same RTL and bench | met / met |
+| functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass (slip-r2) | not an ECO: laid out anew | met / - |
+| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes (notch-r1) | not an ECO: the grid stops at the strip by itself | met / - |
+| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2, and with `--release` in both configurations in the clean `make signoff` route-r13 (27 of 27 steps); release 1.1: notch-r1, route-r12 and route-r13; release 1.0: route-r11 (slip-r2, route-r13) | SIGNOFF FAIL on g56-r2 (28 checks pass; IR drop fails) | met / **open** |
 
 ## Closed and open
+
+Open in release 2.0 (the 56G grade, run g56-r2), each in signoff/pending with its figure:
+
+- Static IR drop on VSS, 14.98% at SS against 3%. The one row below the horizontal notch edge, x 107 to
+  168 um, has a VSS rail without a via to the straps (33 such vias in release 1.x's grid, 0 in the
+  grade's), because the notch strip's obstructions on every cut layer keep pdngen's vias off the rail at
+  the core's edge. The fix is a grid whose strip obstructions leave that rail its vias, which means a new
+  grid and placement. Sign-off's record therefore waits as well.
+- The grade's VDD and VSS pins end 5.000 um from the notch edges, where release 1.2's end at 4.000 um,
+  so `make 56g-check-pin-table` fails on the two supply pins. Signal pins, die, rows and pin order are
+  equal.
+- No `make signoff` has run from a clean checkout with all three configurations. route-r14 rebuilt release
+  1.x beside the grade's chain, and its databases equal route-r13's.
+- Every timing check of the grade passes, but by tenths of a picosecond: setup +0.6 ps at SS and hold
+  +0.3 ps at FF on lane 0's PHY capture flops, and shift hold +0.7 ps at FF on the scan inputs. The plan
+  asked for about 5 ps on each side of the PHY window. Lane 0's capture flops sit in the south-west corner,
+  their clock comes 11 to 13 ps late at both corners, mostly in wire, and their window's sum is the
+  smallest of the eight lanes. A capture clock for each lane driven nearer the root, placed on purpose, is
+  the fix the next tree needs (runs/14).
+
 
 Closed in release 1.2: the slip that met a lane map write (design review, RV-5), by the specification's
 ruling, the bench's map_slip trials and the slip ECO, with `[frozen]` and equivalence passing against
@@ -174,10 +229,22 @@ dropped (runs/09): it stalled at 16 shorts against unchanged wires, so the hold 
 every signal net again. The slip ECO of release 1.2 routes only its changed nets, and the router cleared
 its own violations by moving 5 other nets (runs/12).
 
-Open: nothing. signoff/pending is empty, and no limit of the locked limits file was found to misstate the
+Open in release 1.x: nothing. No limit of either locked limits file was found to misstate the
 requirements.
 
 Weaknesses:
+
+- The grade's flow times the PHY budgets with a reference register picked with both corners loaded, and
+  sign-off picks it one corner at a time. In g56-r2 sign-off read the worst PHY hold about 2.4 ps below
+  the trim stage's own figure, so the trim aims 5 ps above hold.
+- Resizing in the grade's ECO stage on the routed database crashed OpenROAD in the global router's
+  callbacks, so the ECO's PHY window sharing edits the database directly, and no setup repair runs in
+  test mode. The reset pins' test-mode paths met the 850 ps bound without it.
+- The relock bench accepts relocks of 1 to 9 cycles and counts gaps other than 7 only in a note, so it
+  does not enforce the specification's exactly 7 cycles of the grade. The bench is locked.
+- The OCC check at 853 ps reads the shortest functional rx phase at 94.8% of the half period (404.3 ps at
+  SS, release 1.2's netlist) and the sys tree's at 93.3%, under the 95% that the check reports but does
+  not judge (design review GR-8).
 
 - Signal wiring still runs inside the 4 um strip, about 1,400 um on M2 to M6 and most of it on M2 along
   the horizontal notch edge (nearest 0.07 um), and one clk_rx leaf net crosses it on M6 for 0.5 um. The
@@ -232,7 +299,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of both configurations, own checks on the RTL and the patched copy, the patch script's bad inputs, synthesis, placement, floorplan check, early sign-off, scan shift on the placed netlist |
+| `make ci` | the test command: lock, design and bench of all three configurations, coverage and mutants of the grade's, own checks on the RTL and both patched copies, the patch script's bad inputs, and the grade's synthesis, placement, floorplan check, early sign-off and scan shift on the placed netlist |
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
@@ -240,7 +307,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make slip-eco` | release 1.2's functional ECO on the notch ECO's database, from the patches in eco/slip |
 | `make slip-check-views` | release 1.2's hand-off views, from the slip ECO's database, in `build/ripple_lm/slip_views`, and their check |
 | `make slip-bench-records` | the patched bench at RECORDS_PER_CYCLE 3 and 4, from the patched copy (also `slip-bench-carry`, `slip-reset-x`, `slip-scan-shift`, `slip-occ-gate`, `slip-check-clocks`, `slip-check-cells`, `slip-check-floorplan`, `slip-check-power-sources`, `slip-notch-table`) |
-| `make signoff` | rebuilds to the GDS, runs the whole `signoff` run of both releases' configurations and every own check, on both databases; passes only on SIGNOFF PASS of both (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
+| `make signoff` | rebuilds release 1.x and the grade side by side, runs the whole `signoff` run of all three configurations and every own check on each database; passes only on SIGNOFF PASS of all three (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
 | `make check-views` | checks every view against the RTL ports and the notch ECO database, with the notch keep-out for every pin and supply shape |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
@@ -255,9 +322,14 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make clock-phases RUN=name` | the duty-cycle tables of the integration notes, at SS and FF |
 | `make power-sources` | writes the bump landing points of the notch ECO database to `signoff/power_sources.toml` |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
+| `make 56g-trim` | the 56G grade from synthesis to its PHY window trim stage, in `build/ripple_lm_56g` (`make GRADE=56g TARGET` runs any target there) |
+| `make 56g-slip-check-views` | the grade's hand-off views and their check, from its trim database (also `56g-slip-check-clocks`, `56g-slip-check-cells`, `56g-slip-scan-shift`, `56g-slip-occ-gate`, `56g-slip-reset-x`, `56g-slip-bench-records`, `56g-slip-bench-carry`, `56g-occ-check`, `56g-check-floorplan`, `56g-slip-notch-table`) |
+| `make 56g-check-pin-table` | the grade's DEF pins, die, rows and pin table against release 1.2's |
+| `make retime RUN=name` | a routed database timed with the grade's constraints in every mode at SS and FF, failing endpoints sorted by path class |
 
 Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`)
-and is part of every stage's input hash, since results repeat exactly only at one count.
+for release 1.x and at 7 for the grade, and is part of every stage's input hash, since results repeat
+exactly only at one count.
 
 ## Documents
 
