@@ -61,7 +61,10 @@ settings from flow/grade_56g/, which release 1.x never reads.
 
 - Release 1.0 to 1.2 build as before: route-r14 rebuilt every stage of release 1.x from a clean checkout
   (8344b3a) beside the grade's chain, and each database equals route-r13's byte for byte.
-  `signoff run signoff/ripple_lm_slip.toml --release` on it gave SIGNOFF PASS (31 checks).
+  `signoff run signoff/ripple_lm_slip.toml --release` on it gave SIGNOFF PASS (31 checks), and again on
+  slip-r2's database with the files of c70118d.
+- CI (`.ci/run`, which calls `make ci`) passed at c70118d, 21 of 21 steps in about 20 minutes. The commits
+  after it change the README and the run records.
 
 ## Release 1.2
 
