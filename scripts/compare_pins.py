@@ -5,6 +5,33 @@ import re
 import sys
 
 
+# A pin is its attributes and the set of its shapes in die coordinates, so
+# that the order in which a writer lists the ports does not count.
+def pin_shapes(path, name, text):
+    if "+ PORT" in text:
+        attributes, *ports = text.split("+ PORT")
+    else:
+        attributes = text.split("+ LAYER")[0]
+        ports = [text]
+    shapes = set()
+    for port in ports:
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        boxes = re.findall(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        if not place or not boxes:
+            sys.exit(f"{path}: pin {name} has a port without a place or a shape")
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        if orient != "N":
+            sys.exit(f"{path}: pin {name} has a port in orientation {orient}, which this script does not turn")
+        for layer, x0, y0, x1, y1 in boxes:
+            shapes.add((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+    return " ".join(attributes.split()), frozenset(shapes)
+
+
+def describe(pin):
+    attributes, shapes = pin
+    return f"{attributes} with {len(shapes)} shapes"
+
+
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
@@ -20,7 +47,7 @@ def read_def(path):
     pins = {}
     for entry in re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]:
         name = entry.split()[0]
-        pins[name] = " ".join(entry.split()[1:])
+        pins[name] = pin_shapes(path, name, " ".join(entry.split()[1:]))
     if len(pins) != int(section.group(1)):
         sys.exit(f"{path}: PINS says {section.group(1)}, {len(pins)} read")
     return die.group(1).split(), rows, pins
@@ -60,8 +87,13 @@ def main():
             problems.append(f"pin {name} missing")
         elif name not in release_pins:
             problems.append(f"pin {name} not in release")
-        elif release_pins[name] != grade_pins[name]:
-            problems.append(f"pin {name}: {grade_pins[name][:120]} | release {release_pins[name][:120]}")
+        elif release_pins[name][0] != grade_pins[name][0]:
+            problems.append(f"pin {name}: {describe(grade_pins[name])} | release {describe(release_pins[name])}")
+        elif release_pins[name][1] != grade_pins[name][1]:
+            grade_only = sorted(grade_pins[name][1] - release_pins[name][1])
+            release_only = sorted(release_pins[name][1] - grade_pins[name][1])
+            problems.append(f"pin {name}: {len(grade_only)} shapes only in the grade, first {grade_only[:2]}, "
+                            f"{len(release_only)} only in release 1.2, first {release_only[:2]}")
 
     # PIN TABLE AND ORDER
     # Budgets follow the grade, so only the place of each pin is compared.

@@ -97,4 +97,102 @@ proc ::grade_cts_tree {} {
   puts [format "rx delay chain: %d buffers split into inverter pairs, %d pairs added, mean arrival %.1f ps for a target of %.1f" \
           $split $added $arrival $target]
   puts [format "rx capture flops: rise %.1f ps, fall %.1f ps at SS, estimated" $rise $fall]
+  balance_rx_edges $root_net $target
+}
+
+# RX EDGE BALANCE
+# The pairs pass both edges alike, but the OCC's gate and mux and every
+# buffer of the tree below still pass a fall later than a rise (8.2 ps at
+# lane 0's capture flops at SS in run g56-r2, extracted). A weaker inverter at
+# the end of the chain slows its rising output into the tree's load more than
+# its falling one, so its size is chosen for the least gap at the capture
+# flops. It also adds delay, which the pairs nearest the root give back.
+proc ::chain_end {root_net} {
+  set net $root_net
+  set last ""
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clk_rx_*_inv* [$inst getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    set last $next
+    set net [[$next getFirstOutput] getNet]
+  }
+  return $last
+}
+
+proc ::remove_root_pair {root_net end} {
+  set block [ord::get_db_block]
+  set first ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clk_rx_*_inv0 [[$iterm getInst] getName]]} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$first eq ""} {
+    return 0
+  }
+  set middle [[$first getFirstOutput] getNet]
+  set second [[lindex [lmap iterm [$middle getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getInst]
+  if {$second eq $end} {
+    return 0
+  }
+  set output [[$second getFirstOutput] getNet]
+  set loads [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  foreach load $loads {
+    $load connect $root_net
+  }
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $output
+  return 1
+}
+
+proc ::balance_rx_edges {root_net target} {
+  set end [chain_end $root_net]
+  set best ""
+  foreach size {INVx2 INVx1 INVxp67} {
+    $end swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$::primary_tag]
+    estimate_parasitics -placement
+    lassign [rx_edge_means] rise fall count
+    puts [format "rx chain end %s %s: rise %.1f ps, fall %.1f ps at SS, estimated" [$end getName] $size $rise $fall]
+    if {$best eq "" || abs($fall - $rise) < abs([lindex $best 1])} {
+      set best [list $size [expr {$fall - $rise}]]
+    }
+  }
+  $end swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_$::primary_tag]
+  estimate_parasitics -placement
+
+  set removed 0
+  set arrival [mean [dict get [clock_arrivals] [list clk_rx SS]]]
+  while {$arrival > $target} {
+    if {![remove_root_pair $root_net $end]} break
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [mean [dict get [clock_arrivals] [list clk_rx SS]]]
+    incr removed
+    puts [format "rx chain: pair removed, mean arrival %.1f ps" $arrival]
+
+    # Put back a pair that leaves the mean further from the target
+    if {abs($arrival - $target) > abs($before - $target)} {
+      set root_gate [lindex [lmap iterm [$root_net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+      lassign [$root_gate getLocation] x y
+      set loads [lmap iterm [$root_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      set buffer [insert_clock_buffer clk_rx_pair_back BUFx2_ASAP7_75t_$::primary_tag $root_net $loads $x $y]
+      split_clock_buffer $buffer INVx2_ASAP7_75t_$::primary_tag
+      estimate_parasitics -placement
+      set arrival [mean [dict get [clock_arrivals] [list clk_rx SS]]]
+      incr removed -1
+      puts [format "rx chain: pair put back, mean arrival %.1f ps" $arrival]
+      break
+    }
+  }
+  lassign [rx_edge_means] rise fall count
+  puts [format "rx chain end %s, %d pairs removed, mean arrival %.1f ps for a target of %.1f" [lindex $best 0] $removed $arrival $target]
+  puts [format "rx capture flops: rise %.1f ps, fall %.1f ps at SS, estimated" $rise $fall]
 }

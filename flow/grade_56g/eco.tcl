@@ -5,6 +5,45 @@
 # since its hold buffers on the PHY lanes would cost their setup at SS.
 proc ::grade_eco_repair {mode} {
   set ::hold_margin [expr {$mode eq "shift" ? 15 : 10}]
+  if {$mode eq "shift"} {
+    free_gate_enables
+  }
+}
+
+# SHIFT HOLD BEHIND CLOCK GATES
+# With SE held at 1 the kit's ICGs pass no rising edge in OpenSTA, so in
+# shift the registers and RAMs behind the functional clock gates drop out of
+# hold repair, while sign-off times them (g56-r4: -4.1 ps at FF into a log
+# RAM's write data). For repair scan_en is held at every load of its buffer
+# tree but the gates, whose SE is left unknown.
+proc ::enable_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]] || [string match HB* [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend loads {*}[enable_loads [get_nets -of_objects $output]]
+      }
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc ::free_gate_enables {} {
+  set gates {}
+  set others {}
+  foreach pin [enable_loads [get_nets scan_en]] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gates $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $others
+  puts "Shift repair: scan_en held at [llength $others] loads, [llength $gates] clock gates left free"
 }
 
 proc ::grade_eco_repaired {mode} {
