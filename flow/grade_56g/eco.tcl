@@ -7,7 +7,42 @@ proc ::grade_eco_repair {mode} {
   set ::hold_margin [expr {$mode eq "shift" ? 15 : 10}]
   if {$mode eq "shift"} {
     free_gate_enables
+    fast_corner_budgets
   }
+}
+
+# SHIFT HOLD AT THE SCAN AND RING INPUTS
+# The budgets count from the register nearest the mean clock arrival, which
+# this session picks over both corners and sign-off at each corner alone. In
+# g56-r5 that put sign-off's FF launch 1.8 ps earlier than repair's, at
+# scan_in[5] and ring_in_valid. The inputs that shift repairs therefore get
+# their minimum delay a second time from sign-off's FF register, and hold
+# takes the earlier arrival. Shift setup has over 25 ps to spare.
+proc ::fast_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name FF]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name FF] - [dict get $means FF])}] [sta::get_full_name $pin] $pin]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+proc ::fast_corner_budgets {} {
+  set reference [fast_reference clk_scan]
+  set count 0
+  foreach port [get_ports {scan_in* ring_in_*}] {
+    if {[get_property $port direction] ne "input"} continue
+    set edge_flag {}
+    if {[string match scan_in* [get_full_name $port]]} {
+      lassign [chain_clock $port clk_scan] clock edge
+      if {$edge eq "fall"} { set edge_flag -clock_fall }
+    }
+    set_input_delay -clock clk_scan -reference_pin $reference {*}$edge_flag -min 0 -add_delay $port
+    incr count
+  }
+  puts "Shift repair: $count inputs also timed from [get_full_name $reference], nearest the FF mean of clk_scan"
 }
 
 # SHIFT HOLD BEHIND CLOCK GATES
