@@ -6,7 +6,7 @@ test or run that covers it. Bench runs are runs of the top-level testbench, name
 DR-1 to DR-10 came from the first reading of the plan and RV-1 to RV-4 from a second one. RV-5 came from a
 scratch run of the top-level bench after release 1.0. Rows GR-1 to GR-9 came from a reading of the plan's
 Speed grade 56G section (release 2.0) against the RIPPLE-LM requirements. Where the grade's own layout must
-show the fix, the row names the make target or sign-off check and what run g56-r2 gave there.
+show the fix, the row names the make target or sign-off check and what runs g56-r2 and g56-r6 gave there.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,9 @@ show the fix, the row names the make target or sign-off check and what run g56-r
        earliest arrival at 22 ps). Each side must keep at least 5 ps at SS and FF in func and capture.
      - Retime of slip-r2 (runs/13_grade_retime.rst) for the figures. g56-r2 sign-off: the PHY window
        passes in func and capture at every corner, but by +0.6 ps of setup at SS and +0.3 ps of hold at FF
-       on lane 0, whose capture clock is late in wire. The 5 ps per side is not reached (open, README and
-       runs/14_grade_layout.rst).
+       on lane 0. g56-r6 sign-off (SIGNOFF PASS): +3.5 ps of setup at SS (lane 4) and +6.2 ps of hold at
+       FF (lane 0). The hold side keeps 5 ps, the setup side is 1.5 ps short (open, README and
+       runs/15_grade_closure.rst).
    * - GR-2
      - medium
      - The rx leaves see the fall 19.9 ps after the rise at SS and 6.4 ps at FF (route-r12). The PHY launches
@@ -157,8 +158,10 @@ show the fix, the row names the make target or sign-off check and what run g56-r
        arrival is back on target. Estimated on placement parasitics, the fall-minus-rise of the capture flops
        went from 17.3 to 2.2 ps on release 1.x's tree and from 13.8 to 5.4 ps in g56-r2. About 15 ps of SS
        setup moves from half-word A (+25.31 ps in release 1.2 at 853 ps) to half-word B.
-     - g56-r2's sign-off timing passes on both half-words. The grade's duty-cycle table (make clock-phases
-       on its database) was not run.
+     - g56-r2's sign-off timing passes on both half-words, but lane 0's capture flops still saw the fall
+       8.2 ps after the rise at SS (extracted). From g56-r4 the chain's last inverter is sized for the least
+       gap (INVxp67, 334.3 and 334.6 ps estimated), and lane 0's window went from +0.6 / +0.3 ps to about
+       +3.3 / +3.7 ps at sign-off (runs/15_grade_closure.rst). The grade's duty-cycle table was not run.
    * - GR-3
      - medium
      - Sign-off refers the input budgets to the register nearest the rx tree's mean arrival, picked at each
@@ -167,8 +170,9 @@ show the fix, the row names the make target or sign-off check and what run g56-r
        The grade's layout is new, so its register is too, and a like move at +3.71 ps of FF hold fails.
      - Each side of the PHY window keeps at least 5 ps at SS and FF (GR-1), which covers a move of that
        size. The choice itself is sign-off's and is not changed.
-     - g56-r2: sign-off read the worst PHY hold 2.4 ps below the flow's own figure, and the window keeps
-       +0.6 ps of setup and +0.3 ps of hold on lane 0, so a move of 4.9 ps would fail. Open (README).
+     - g56-r2: sign-off read the worst PHY hold 2.4 ps below the flow's own figure, and the window kept
+       +0.6 ps of setup and +0.3 ps of hold on lane 0. g56-r6: +3.5 ps of setup and +6.2 ps of hold, so a
+       move of 4.9 ps could still fail setup. Open (README).
    * - GR-4
      - high
      - The plan kept 2 spare relock cycles for register stages on the crossbar and slip wires, but the
@@ -197,20 +201,24 @@ show the fix, the row names the make target or sign-off check and what run g56-r
        0.072 um (record[424] on M2 and M3), and one clk_rx leaf net crosses the strip on M6 for 0.5 um
        (route-r12). The requirements keep cells, pins and supply shapes out of the strip, not signal wires,
        so release 1.x stands as released.
-     - The grade blocks every routing and cut layer in the 4 um strip from the floorplan on (40 obstructions
-       in g56-r2), so neither the grid nor the router puts a shape there. g56-r2's grid stage has no supply
-       box within 4 um of the notch, against 740 in release 1.0's.
+     - The grade blocks every routing and cut layer in the 4 um strip (40 obstructions), so neither the
+       grid nor the router puts a shape there. g56-r2's grid stage has no supply box within 4 um of the
+       notch, against 740 in release 1.0's. From g56-r3 the grid stage blocks only the layers along each
+       strip while pdngen draws and every layer after it, so the rails next to the strip keep their vias.
      - make 56g-slip-notch-table on g56-r2: 0 shapes within 4 um on every layer, nearest signal wire
        4.075 um (M3), nearest supply strap 4.089 um, supply pins 5.000 um. make 56g-slip-check-views
-       passes. The strip's obstructions cost the row below the horizontal edge its VSS vias (IR drop,
-       open).
+       passes. The strip's obstructions cost the row below the horizontal edge its VSS vias (IR drop
+       14.98%). g56-r6: the row has its 33 vias, IR drop 2.27%, the supply pins end on the 4 um line and
+       equal release 1.2's, and make 56g-slip-notch-table and make 56g-check-pin-table pass.
    * - GR-7
      - medium
      - Shift hold at FF is +2.1 ps in release 1.2 (scan_in[13] to u_counters[0].u_unit/errors_snap[28]_reg,
        slip-r2 sign-off) and the same under the grade's constraints. The grade's trees are new, and the
        scan ports may land below zero.
      - Shift hold repair in the ECO stage aims 15 ps above zero instead of 10.
-     - g56-r2 sign-off: shift hold +0.7 ps at FF, met but thinner than release 1.2's. Open (README).
+     - g56-r2 sign-off: shift hold +0.7 ps at FF, met but thinner than release 1.2's. g56-r5 failed it
+       by 4.1 ps behind a clock gate and by 1.8 ps at scan_in[5], both paths the flow's repair did not see
+       as sign-off does (runs/15_grade_closure.rst). g56-r6: +2.2 ps at FF, +10.8 ps at SS. Thin (README).
    * - GR-8
      - low
      - The gate-level OCC check with SDF on slip-r2's netlist at 853 ps passes, but the shortest functional

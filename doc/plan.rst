@@ -858,18 +858,20 @@ Layout
        placement, the tree and repair
    * - floorplan
      - die from the first synthesis
-     - release 1.2's die kept exactly (168.75 x 162.54 um), with routing and cut obstructions on every
-       layer in the 4 um strip along both notch edges
+     - release 1.2's die kept exactly (168.75 x 162.54 um)
    * - power grid
      - straps to the edges, cut back by the notch ECO in release 1.1
-     - no supply shape in the strip (0 supply boxes within 4 um of the notch in g56-r2's grid stage, where
-       release 1.0's grid stage in build/ripple_lm/pdn has 740), and no notch ECO
+     - only the layers along each 4 um strip blocked while the grid is drawn, so the row under the notch
+       keeps its rail vias, and M8 and M9 blocked 1 um short of the core so that the supply pins end on the
+       4 um line; every routing and cut layer blocked over both strips afterwards. No supply shape in the
+       strip, and no notch ECO
    * - routing
      - about 1,405 um of signal wire in the strip (route-r12), one clk_rx leaf net among it
      - no wire in the strip
    * - clock tree
      - buffer chain at the rx root
-     - INVx2 pairs at the rx root, and pairs added until the mean arrival is back on its 350 ps target
+     - INVx2 pairs at the rx root, the chain's last inverter sized for equal rise and fall at the capture
+       flops (INVxp67), and pairs added or taken out until the mean arrival is back near its target
    * - setup repair at the tree and at global route
      - 10 ps margin
      - 20 ps margin
@@ -878,7 +880,8 @@ Layout
      - rx_data's minimum input delay 6 ps earlier during repair
    * - shift hold repair in the ECO stage
      - 10 ps margin
-     - 15 ps margin
+     - 15 ps margin, with the clock gates' SE left free so that registers and RAMs behind them are
+       repaired, and the scan and ring inputs timed also from sign-off's FF reference register
    * - PHY window in the ECO stage
      - left to hold repair
      - a capture-mode session shares each capture flop's window by the delay cells of its own lane bit
@@ -893,10 +896,14 @@ After the tree and repair at the 20 ps margin, the first trial (g56-r1, 8 thread
 reads -2.55 ps with -7.49 ps TNS, both on placement parasitics. In g56-r2 the inverter pairs took the rx
 capture flops' fall-minus-rise from 13.8 to 5.4 ps at SS (estimated), with one pair added at the root.
 
-At sign-off g56-r2 passes every timing check, but its PHY window keeps only +0.6 ps of setup at SS and
-+0.3 ps of hold at FF, both on lane 0, so the 5 ps per side that this section asks for is not reached.
-Lane 0's capture flops sit in the die's south-west corner, and their clock comes 11 to 13 ps after the rx
-mean at both corners. That lateness is mostly wire, which does not shrink at FF as cells do, so it takes
-more from FF hold than it gives SS setup, and lane 0's sum is the smallest. The next tree must give each
-lane's capture flops a clock of their own, driven from nearer the root and placed on purpose, so that
-their arrival sits at the mean in cells rather than wire (runs/14_grade_layout.rst).
+At sign-off g56-r2 passed every timing check, but its PHY window kept only +0.6 ps of setup at SS and
++0.3 ps of hold at FF on lane 0. The half-word launched on the fall is captured on the rise, so the gap by
+which the tree passes a fall later than a rise comes straight off half_b's setup at SS. With the INVx2
+pairs alone lane 0's capture flops still saw the fall 8.2 ps after the rise at SS, from the OCC's gate and
+mux and the buffers below the chain. Since g56-r4 the chain ends in the inverter size that gives the least
+gap at the capture flops, which took lane 0's window from +0.6 / +0.3 ps (setup at SS / hold at FF) to about
++3.3 / +3.7 ps. In run g56-r6 sign-off reads +3.5 ps of setup at SS (lane 4) and +6.2 ps of hold at FF (lane 0) on the
+PHY paths. The hold side keeps the 5 ps that this section asks for, and the setup side is 1.5 ps short of
+it, so a move of sign-off's reference register like release 1.2's 4.9 ps could still fail setup. What is left is mostly the 5% derates on two unshared clock paths of about 360 ps at
+SS and 210 ps at FF, and the different reference registers that sign-off picks at SS and FF. The capture
+flops' own clock, driven from nearer the root, is the next step (runs/15_grade_closure.rst).

@@ -268,3 +268,44 @@ views with a 10% derate, so every slack here is an estimate.
      - every miss on lane 0's PHY capture flops; scan shift first failed 4 chains on release 1.x's chain
        report; supply straps end 5.000 um from the notch; IR read 15.0% with release 1.1's bump points
      - :doc:`14_grade_layout`
+   * - g56-r3
+     - before dbb065f
+     - 56G grade from the grid on (placement equal to g56-r2's), to the trim stage
+     - -0.2 (sign-off, lane 0 PHY)
+     - not read
+     - +2.6 (func, FF, sign-off)
+     - 0
+     - not run
+     - IR drop 2.27% VSS and 2.16% VDD (``--only slack,ir``); supply pins end 5.000 um from the notch on
+       six shapes 1 um short
+     - :doc:`15_grade_closure`
+   * - g56-r4
+     - before dbb065f
+     - g56-r3 with the rx chain's end sized for equal edges, from g56-r3's placement, in a second checkout
+     - +3.3 (sign-off, lane 0 PHY)
+     - not read
+     - -4.1 (shift, FF, into a log RAM behind a clock gate)
+     - 0
+     - not run
+     - PHY window +3.3 / +3.7 ps; IR 2.27% VSS
+     - :doc:`15_grade_closure`
+   * - g56-r5
+     - dbb065f
+     - 56G grade from the grid on, to the trim stage, with --record
+     - +3.2 (sign-off, lane 0 PHY)
+     - 0
+     - -1.8 (shift, FF, scan_in[5])
+     - 0
+     - 0
+     - 28 checks pass, slack fails on 2 shift input endpoints; pins equal release 1.2's
+     - :doc:`15_grade_closure`
+   * - g56-r6
+     - 90ce63b
+     - g56-r5's tree and route, ECO stage on
+     - +3.5 (sign-off, lane 4 PHY)
+     - 0
+     - +2.2 (shift, FF, sign-off), +6.2 (func, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS with --record (29 checks) and with --release; IR 2.27% VSS; every own check passes on the trim database
+     - :doc:`15_grade_closure`
