@@ -66,7 +66,9 @@ settings from flow/grade_56g/, which release 1.x never reads.
   (8344b3a) beside the grade's chain, and each database equals route-r13's byte for byte.
   `signoff run signoff/ripple_lm_slip.toml --release` on it gave SIGNOFF PASS (31 checks). No release 1.x
   stage input has changed since.
-- CI (`.ci/run`, which calls `make ci`) passed at dbb065f, 21 of 21 steps in about 20 minutes.
+- CI (`.ci/run`, which calls `make ci`) passed at dbb065f and at 594f82c, 21 of 21 steps in about 20 to 30
+  minutes. With 594f82c's files, `signoff run signoff/ripple_lm_slip.toml --release` on slip-r2's database
+  still gives SIGNOFF PASS (31 checks).
 
 ## Release 1.2
 
