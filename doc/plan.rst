@@ -596,7 +596,8 @@ The grade is a configuration of its own. signoff/ripple_lm_56g.toml includes the
 sets the three variables as mode variables, and ``make GRADE=56g TARGET`` (or ``make 56g-TARGET``) exports
 them to the flow, where the constraint files read them. The grade builds in build/ripple_lm_56g from
 release 1.2's patched copy of the RTL, at 7 threads where release 1.x uses 8, so that both fit the 15 cores
-in one clean run. Each stage reads its own settings from flow/grade_56g/STAGE.tcl, which release 1.x never
+in one clean run. In route-r15 both chains built side by side in 2 h 00 min, and the whole ``make signoff``
+took 4 h 55 min with 25.4 GB of memory in use at its peak (runs/16_clean_signoff.rst). Each stage reads its own settings from flow/grade_56g/STAGE.tcl, which release 1.x never
 reads, so releases 1.0 to 1.2 still rebuild as before.
 
 PHY capture window

@@ -309,3 +309,15 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - SIGNOFF PASS with --record (29 checks) and with --release; IR 2.27% VSS; every own check passes on the trim database
      - :doc:`15_grade_closure`
+   * - route-r15
+     - 03a4659
+     - release 1.0 with its notch ECO, the slip ECO and the 56G grade from a clean checkout, ``make signoff``
+       with --release
+     - +18.1 (release 1.2), +3.5 (grade), sign-off
+     - 0
+     - +5.7 (release 1.2, func), +6.2 (grade, func), at FF
+     - 0
+     - 0
+     - every database equals route-r13's (release 1.x) or g56-r6's (grade); SIGNOFF PASS with --release in
+       all three configurations, 43 of 43 steps, 4 h 55 min, 25.4 GB peak
+     - :doc:`16_clean_signoff`
