@@ -5,7 +5,7 @@ Run route-r15 is one ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a cl
 with build/ linked to an empty folder, under ``/usr/bin/time -v``. It built release 1.0, its notch ECO and
 the slip ECO at 8 threads, and beside them the 56G grade's chain (the slip patch of the RTL, synthesis to
 the trim stage) at 7 threads, within the machine's 15 cores. It then ran sign-off with ``--release`` and
-every own check of each configuration, one step after the other.
+every own check of each configuration, one step after the other. Times are UTC on 2026-12-27.
 
 .. list-table::
    :header-rows: 1

@@ -72,8 +72,8 @@ settings from flow/grade_56g/, which release 1.x never reads.
   (8344b3a) beside the grade's chain, and each database equals route-r13's byte for byte.
   `signoff run signoff/ripple_lm_slip.toml --release` on it gave SIGNOFF PASS (31 checks). route-r15 rebuilt
   them once more at 03a4659, again equal to route-r13's, and both release configurations passed there.
-- CI (`.ci/run`, which calls `make ci`) passed at dbb065f and at 594f82c, 21 of 21 steps in about 20 to 30
-  minutes. With 594f82c's files, `signoff run signoff/ripple_lm_slip.toml --release` on slip-r2's database
+- CI (`.ci/run`, which calls `make ci`) passed at dbb065f, at 594f82c and at 9298ad8, 21 of 21 steps in about
+  20 to 32 minutes (32 min at 9298ad8, above the aim of about 20). With 594f82c's files, `signoff run signoff/ripple_lm_slip.toml --release` on slip-r2's database
   still gives SIGNOFF PASS (31 checks).
 
 ## Release 1.2
