@@ -422,6 +422,50 @@ package ripple_lm_model;
     return WORD_BITS * key_delay(key) - ((offset == WORD_BITS - 1) ? 0 : offset + 1);
   endfunction
 
+  // WRITES THAT RESTART A UNIT
+  // A unit that a LANE_MAP or CHECK write returns to HUNT seeds from the fourth word of the new setting
+  // and locks on the fifth. A slip from the compare of word T moves the words from T + 6 on, the seed of
+  // the attempt 7 cycles later. The request of the compare in a CHECK write's own cycle must move the
+  // fourth word of the new setting, so the compare of word T comes in the cycle in which word T + 2 is at
+  // the crossbar.
+  localparam int RESTART_LOCK_WORDS = 4;    // lock record above the first word of the new setting
+  localparam int COMPARE_LAG        = 2;
+  localparam int SLIP_WORDS         = 6;
+
+  typedef enum int {SLIP_SENT, SLIP_DROPPED, SLIP_NO_COMPARE} slip_route_t;
+
+  // The slip request of a restarted unit's compare of word T, when the first word of the new setting
+  // is F. It goes to the source of the old setting. A LANE_MAP write drops the request of its last
+  // cycle, and a CHECK write lets it out.
+  function automatic slip_route_t slip_route(longint compare_word, longint first_word, bit map_write);
+    /*verilator no_inline_task*/
+    longint cycle;
+    cycle = compare_word + COMPARE_LAG;
+    if (cycle >= first_word) return SLIP_NO_COMPARE;
+    if (cycle == first_word - 1 && map_write) return SLIP_DROPPED;
+    return SLIP_SENT;
+  endfunction
+
+  function automatic expected_record_t make_record(bit [1:0] kind, longint timestamp, int position, int count);
+    /*verilator no_inline_task*/
+    expected_record_t owed;
+    owed.kind        = kind;
+    owed.timestamp   = timestamp;
+    owed.position    = position;
+    owed.count       = count;
+    owed.made_ns     = 0.0;
+    owed.may_lose    = 0;
+    owed.may_discard = 0;
+    owed.stale       = 0;
+    return owed;
+  endfunction
+
+  function automatic string owed_text(expected_record_t owed);
+    /*verilator no_inline_task*/
+    return $sformatf("%s ts %0d pos %0d count %0d", kind_name(owed.kind), owed.timestamp, owed.position,
+                     owed.count);
+  endfunction
+
   class lane_tracker;
     int               lane;
     lane_state_t      state;
@@ -493,6 +537,15 @@ package ripple_lm_model;
       state = LANE_HUNT;
       lock_allowed = loose ? (lock_allowed | allowed) : allowed;
       key_known = 0;
+      hunt_bits.delete();
+    endfunction
+
+    // Locked at a known key after a change whose records the bench checked itself.
+    function void relocked(longint new_key);
+      state = LANE_LOCKED;
+      key = new_key;
+      key_known = 1;
+      pending.delete();
       hunt_bits.delete();
     endfunction
 

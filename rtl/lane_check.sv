@@ -11,6 +11,7 @@ module lane_check #(
   input  logic [5:0]  threshold,
   input  logic        enable,
   input  logic        restart,        // one-cycle pulse, back to HUNT without a record
+  input  logic        moving,         // a map write moves this unit at the next edge
   output logic        slip,
   output logic        locked,
   output logic        counted,        // L9, a counted compare
@@ -259,6 +260,8 @@ module lane_check #(
   // before a map write, shows in the words here 4 cycles later. Reset, restart and disable
   // therefore load settle with 4 rather than clear it, so the first seed takes a word at the
   // final offset.
+  // A slip from the last compare before a map write that moves this unit is dropped. It would
+  // leave in the first cycle of the new map, and the crossbar would take it to the new source.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       locked      <= 1'b0;
@@ -268,7 +271,7 @@ module lane_check #(
       event_valid <= 1'b0;
     end else begin
       locked      <= attempt_pass | (locked_compare & ~loss);
-      slip        <= relock;
+      slip        <= relock & ~moving;
       settle      <= relock ? 3'd5 : settle - 3'(settle != 3'd0);
       counted     <= attempt_pass | locked_compare;
       event_valid <= attempt_pass | (locked_compare & any_error);

@@ -87,6 +87,7 @@ module ripple_lm #(
   logic [LANES-1:0][5:0]  threshold;
   logic [LANES-1:0]       enable;
   logic [LANES-1:0]       restart;
+  logic [LANES-1:0]       moving;
   logic [LANES-1:0]       skew_written;
   logic                   snapshot;
   logic                   clear;
@@ -259,6 +260,7 @@ module ripple_lm #(
       .threshold      (threshold[l]),
       .enable         (enable[l]),
       .restart        (restart[l]),
+      .moving         (moving[l]),
       .slip           (logical_slip[l]),
       .locked         (locked[l]),
       .counted        (counted[l]),
@@ -449,6 +451,7 @@ module ripple_lm #(
     .threshold    (threshold),
     .enable       (enable),
     .restart      (restart),
+    .moving       (moving),
     .skew_written (skew_written),
     .snapshot     (snapshot),
     .clear        (clear),

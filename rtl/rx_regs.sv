@@ -14,6 +14,7 @@ module rx_regs (
   output logic [7:0][5:0]  threshold,
   output logic [7:0]       enable,
   output logic [7:0]       restart,      // logical lanes moved by a map write or given a new order
+  output logic [7:0]       moving,       // logical lanes that this cycle's map write moves
   output logic [7:0]       skew_written, // physical lanes whose skew was written
   output logic             snapshot,
   output logic             clear,
@@ -63,6 +64,7 @@ module rx_regs (
     for (int lane = 0; lane < 8; lane++) begin
       skew_write[lane]  = write_access & (addr[7:3] == PAGE_SKEW) & (addr[2:0] == 3'(lane));
       check_write[lane] = write_access & (addr[7:3] == PAGE_CHECK) & (addr[2:0] == 3'(lane));
+      moving[lane]      = map_write & (wdata[3*lane +: 3] != lane_map[lane]);
     end
   end
 
