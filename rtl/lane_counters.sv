@@ -72,9 +72,13 @@ module lane_counters #(
   );
 
   // BIT COUNTER
+  // A clear zeroes the counters and drops the compare of its cycle. A clear with a snapshot starts the
+  // counters with that compare instead, since the snapshot holds the values before it.
   always_ff @(posedge bits_clk) begin
-    if (reset || clear) begin
+    if (reset) begin
       bits <= '0;
+    end else if (clear) begin
+      bits <= (snapshot & counted) ? 48'd48 : 48'd0;
     end else if (counted) begin
       bits <= saturating_add(bits, 6'd48);
     end
@@ -90,8 +94,10 @@ module lane_counters #(
 
   // ERROR COUNTER
   always_ff @(posedge errors_clk) begin
-    if (reset || clear) begin
+    if (reset) begin
       errors <= '0;
+    end else if (clear) begin
+      errors <= (snapshot & errors_seen) ? 48'(error_count) : 48'd0;
     end else if (errors_seen) begin
       errors <= saturating_add(errors, error_count);
     end

@@ -152,7 +152,9 @@ module log_readout #(
     assign read_needs[j] = j < R && wrap(3'(j) + 3'(R) - 3'(stripe)) <= read_slot;
   end
 
-  assign read_blocked = ~reset & ~stream_reset & room[read_slot] & ((empty_padded & read_needs) == '0);
+  // A read slot of RECORDS_PER_CYCLE or more takes no record of the cycle, so the read bank is idle.
+  assign read_blocked = ~reset & ~stream_reset & (3'(read_slot) < 3'(R)) & room[read_slot]
+                      & ((empty_padded & read_needs) == '0);
   assign read_issue   = ~reset & stored & ~read_blocked & (stage_count < 3'd3);
 
   // Records leave in read order, so tlast is decided at the read and travels with the record. This

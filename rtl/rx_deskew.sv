@@ -13,6 +13,8 @@ module rx_deskew (
   logic [5:0]  write_pointer;
   logic [5:0]  filled;               // words written since the last restart, held at 63
   logic [5:0]  filled_now;
+  logic [1:0]  warm;                 // cycles out of reset, held at 2
+  logic        settled;              // the word in the merge register was sampled out of reset
 
   logic [5:0]  ram_write_addr;       // L2
   logic [63:0] ram_write_data;
@@ -41,11 +43,25 @@ module rx_deskew (
     end
   end
 
-  // The word registered in the cycle of a restart is the first one counted.
-  assign filled_now = restart ? 6'd0 : filled;
-
+  // The words registered in the first two cycles out of reset hold a half-word sampled in reset: the
+  // merge register of the first cycle holds the half-words of the first rising edge in reset and of the
+  // falling edge after it, and that of the second cycle the half-word of the second rising edge in
+  // reset. The fill count and the valid flag start with the word after them.
   always_ff @(posedge clk) begin
     if (reset) begin
+      warm <= '0;
+    end else begin
+      warm <= {warm[0], 1'b1};
+    end
+  end
+
+  assign settled = warm[1];
+
+  // The word registered in the cycle of a restart is the first one counted.
+  assign filled_now = (restart | ~settled) ? 6'd0 : filled;
+
+  always_ff @(posedge clk) begin
+    if (reset || !settled) begin
       filled <= '0;
     end else if (restart) begin
       filled <= 6'd1;
@@ -70,7 +86,7 @@ module rx_deskew (
       stage2_valid <= 1'b0;
     end else begin
       ram_read     <= skew != 6'd0;
-      stage2_valid <= filled_now >= skew;
+      stage2_valid <= settled & (filled_now >= skew);
     end
   end
 
