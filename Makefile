@@ -19,10 +19,6 @@ SIGNOFF  ?= signoff
 
 NETLIST  := $(BUILD)/synth/$(DESIGN).v
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# A grade synthesizes the copy that carries release 1.2's patch.
-ifneq ($(GRADE),)
-RTL      := $(addprefix $(BUILD)/slip/src/,$(RTL))
-endif
 SDC      := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .DELETE_ON_ERROR:
@@ -53,9 +49,9 @@ $(error $(CONFIG) does not give RX_PERIOD_PS, PHY_WINDOW_PS and CROSSING_BOUND_P
 endif
 TOOLS += grade $(GRADE) $(RX_PERIOD_PS) $(PHY_WINDOW_PS) $(CROSSING_BOUND_PS)
 
-# The checks of release 1.2's patched copy and database run on the grade's
-# copy and its last database, the PHY window trim's.
-SLIP_CHECK_STAGE := trim
+# The layout checks of a later stage run on the grade's last database, the
+# PHY window trim's.
+CHECK_STAGE := trim
 
 # The grade's grid stops at the notch strip by itself, so its M9 straps end
 # elsewhere than the notch ECO's cut ones, and its bump landing points are
@@ -81,9 +77,6 @@ FORCE:
 # files, so a change to the bench's settings there doesn't resynthesize.
 SYNTH_INPUTS := $(RTL) flow/setup.tcl flow/synth.tcl flow/cell_report.tcl $(call grade_file,synth)
 $(eval $(call inputs,$(NETLIST),$(SYNTH_INPUTS)))
-ifneq ($(GRADE),)
-$(NETLIST).inputs: $(BUILD)/slip/src.applied
-endif
 
 synth: $(NETLIST)
 
@@ -119,8 +112,7 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include flow/notch_eco.mk
-include flow/slip_eco.mk
-include flow/slip_checks.mk
+include flow/stage_checks.mk
 include flow/grade.mk
 include flow/grade_trim.mk
 include flow/views.mk
@@ -145,16 +137,15 @@ early: $(PLACED)
 ci:
 	scripts/ci.sh
 
-# Sign-off judges release 1.1 (the notch ECO's database), release 1.2 (the
-# slip ECO's) and the 56G grade, each with its own configuration. The grade
-# builds beside release 1.x. Every check runs to the end, and the target
-# fails if any of them failed.
+# Sign-off judges the 1.107 GHz block (the notch ECO's database) and the 56G
+# grade, each with its own configuration. The grade builds beside it. Every
+# check runs to the end, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-release signoff-grade
 	scripts/signoff.sh
 
 .PHONY: signoff-release signoff-grade
-signoff-release: $(NOTCH_DB) $(SLIP_DB) $(SLIP_DESIGN)
+signoff-release: $(NOTCH_DB)
 
 signoff-grade:
 	$(MAKE) --no-print-directory GRADE=56g trim grade-design

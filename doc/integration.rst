@@ -195,8 +195,9 @@ Test
 ----
 
 The tester follows the sequence given in the RIPPLE-LM interface specification, section Test modes. In
-short, test_mode is static within a test, scan_en changes only with clk_scan held low for one period on
-each side of the edge, and the scan load sets TEST_CAPTURE to the domain of each at-speed pattern. The 16
+short, test_mode is static within a test, scan_en and the fall of test_mode come only with clk_scan held low
+for one period on each side of the edge, and the scan load sets TEST_CAPTURE to the domain of each at-speed
+pattern. After test each domain is reset before functional use. The 16
 chains do not cross clock domains and may invert. In test mode the reset pins drive the resets directly, so
 the tester must hold rst_rx_n, rst_sys_n and rst_ring_n high except to reset.
 
@@ -234,12 +235,11 @@ next frame.
 Views
 -----
 
-The chip takes the block from the views below. ``make views`` writes them from the final database and its
-SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views`` checks
-them against the RTL ports and the final database. Release 1.2's views come from the slip ECO's database:
-``make slip-check-views`` writes them into build/ripple_lm/slip_views and checks them the same way. The
-ECO changes no port, pin or supply shape, so the LEF, the pin table and the pin side of every view stay as
-release 1.1 has them.
+The chip takes the block from the views below. ``make views`` writes them from the notch ECO's database
+and its SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views``
+checks them against the RTL ports and that database. The 56G grade's views come from its trim stage:
+``make 56g-stage-check-views`` writes them into build/ripple_lm_56g/stage_views and checks them the same
+way.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ Ports
      - 1
      - in
      -
-     - PHY parallel clock, 903 ps in release 1.x and 853 ps in the 56G grade (release 2.0)
+     - PHY parallel clock, 903 ps in release 1.x and 853 ps in the 56G grade (release 2.x)
    * - rst_rx_n
      - 1
      - in
@@ -132,7 +132,7 @@ these figures:
      - 903 ps (1.107 GHz)
      - 53.125 Gb/s
      - 30 / 200 ps
-   * - 56G grade (release 2.0)
+   * - 56G grade (release 2.x)
      - 853 ps (1.172 GHz)
      - 56.25 Gb/s
      - 28 / 189 ps
@@ -154,13 +154,20 @@ Physical lane p (the pins rx_data_p) passes through three steps before its check
    apart at the pins appears in the same word after deskew when the skews differ by d.
 2. Align takes 48 bits from a window of two consecutive words at a bit offset (0 to 47). The offset starts at
    0 after reset and moves one bit later in time on each slip request of the lane. From 47 it wraps to 0
-   within the same window, so 47 bits are seen twice. The offset is not visible at the registers.
+   within the same window, so 47 bits are seen twice. After a gap in the delivered words, the first aligned
+   word takes both words of its window from after the gap. The offset is not visible at the registers.
 3. The lane map routes physical lane LANE_MAP[l] to logical lane l, for l = 0 to 7. Records, counters and
-   lock status use logical lanes. A slip request of logical lane l goes to physical lane LANE_MAP[l]. If the
-   map names one physical lane twice, both logical lanes see its words and both can slip it.
+   lock status use logical lanes. A slip request of logical lane l goes to physical lane LANE_MAP[l] when l
+   is the lowest logical lane that the map routes that physical lane to. If the map names one physical lane
+   for several logical lanes, all of them see its words, and only the lowest of them slips it. The requests
+   of the others are dropped, and their units lock at the offset that the lowest one leaves, since they
+   reseed from the stream. A second reader of a lane therefore never moves the words under the first one's
+   reference.
 
 After an rx reset, and after SKEW[p] is written, lane p delivers no words until the RAM holds SKEW[p]
-words written since, which takes at most SKEW[p] + 8 cycles. The check
+words written since, which takes at most SKEW[p] + 8 cycles. After a reset the first word written is the
+one whose half-words were both sampled with the domain out of reset (B at the third rising edge after the
+pin rises, and A at the falling edge after it), so no half-word sampled in reset reaches a check unit. The check
 units of the logical lanes that it feeds compare nothing and count nothing while no words arrive, and return
 to hunt. Changing LANE_MAP takes effect in one clk_rx cycle. The check units that it moves also return to
 hunt, without a record.
@@ -170,8 +177,10 @@ Slip requests across a map write
 
 A LANE_MAP write takes effect at one clk_rx edge. The cycle before that edge is the last cycle of the old
 map, and the cycle after it is the first cycle of the new map. A slip request leaves its check unit in the
-cycle after the compare that made it, and goes to the physical lane that the map names in that cycle. For a
-unit whose entry the write changes (a moved unit), that gives:
+cycle after the compare that made it, and goes to the physical lane that the map names in that cycle, if the
+unit is the lowest logical lane on that lane in that map. At most one request therefore reaches a physical
+lane in a cycle, and two requests to one lane in one cycle move it one bit. For a unit whose entry the write
+changes (a moved unit), the physical lane that takes its request, when it is the lowest reader, is:
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +206,12 @@ that attempt declares lock, so the lock record carries a timestamp 4 above that 
 map, the word at the crossbar in the first cycle of the new map. Units that one write moves onto lanes of
 equal skew therefore lock on the same word.
 
-A unit whose entry the write leaves unchanged keeps all of its requests and sees nothing of another unit's
-move. Its source is moved only by its own requests and by those of the other units that read the same
-physical lane at the time. In particular, a unit moved onto the source of a locked unit sends no request
-there before its own first attempt. On a clean PRBS of its order that attempt locks, so the locked unit
-keeps lock without an error record. If the moved unit's attempts fail (for example with another ORDER), its
-requests move the shared source and the locked unit loses lock, as for any map that names a lane twice. A
+A unit whose entry the write leaves unchanged sees nothing of another unit's move, and keeps its requests
+while it is the lowest reader of its source. A source is moved only by the requests of its lowest reader at
+the time. In particular, a unit moved onto the source of a locked unit sends no request there before its own
+first attempt. On a clean PRBS of its order that attempt locks, so the locked unit keeps lock without an
+error record. If the moved unit's attempts fail (for example with another ORDER), its requests move the
+shared source only when it is the lower logical lane of the two, and the locked unit then loses lock. A
 locked unit left on the old source of a moved unit is moved only by the moved unit's requests from compares
 before the last cycle of the old map.
 
@@ -260,10 +269,13 @@ comes exactly 7 cycles later. If the lane carries a clean PRBS of the selected o
 lock, so the lock record's timestamp is 7 above the loss-of-lock record's. The limit is 9.
 
 A unit with CHECK[l].ENABLE at 0 stays in HUNT, compares nothing, sends no slip and writes no record.
-Writing CHECK[l] with ENABLE at 1 while the unit is locked keeps it locked unless ORDER changed, in which
-case it returns to HUNT without a record. After a write that returns the unit to HUNT, it takes no seed in the
-first 4 clk_rx cycles of the new setting, so that a slip request from a compare before the write moves the
-offset before the first attempt. For a CHECK write this includes the request of the compare in the write's
+Writing CHECK[l] with ENABLE at 1 while the unit is locked keeps it locked unless the value of the ORDER
+field changed, in which case it returns to HUNT without a record. Writing 6 or 7 over 5 is such a change,
+although all three act as 31. A write that changes ORDER while the unit hunts restarts the hunt. After a
+write that returns the unit to HUNT or restarts its hunt, it takes no seed in the first 4 clk_rx cycles of the
+new setting, so that a slip request from a compare before the write moves the offset before the first
+attempt. After ENABLE is written from 0 to 1, the first seed is taken in the fourth cycle of the new
+setting, or in the fifth when the same write changes ORDER. For a CHECK write this includes the request of the compare in the write's
 own cycle, which goes to the unit's unchanged source. A LANE_MAP write drops that request, as given under
 Lane processing.
 
@@ -275,10 +287,14 @@ bit counter and its error count to the error counter. Both saturate at 2^48 - 1.
 snapshots:
 
 * Writing RX_CONTROL.SNAPSHOT copies all 16 counters and the timestamp into the snapshot registers in one
-  clk_rx cycle. The snapshot holds the counters' values before that cycle's compare.
+  clk_rx cycle. The snapshot holds the counters' values before that cycle's compare. TIME_SNAP is 3 above
+  the timestamp of the first compare that the snapshot leaves out.
 * Writing RX_CONTROL.CLEAR zeroes all 16 counters and LOST_RECORDS in one clk_rx cycle, and that cycle's
   compare is not counted.
-* Both bits in one write give a snapshot and a clear in the same cycle, so no count is lost between them.
+* Both bits in one write give a snapshot and a clear in the same cycle. The snapshot holds the values before
+  that cycle's compare, and the cleared counters start with it, so no count is lost between them. Two such
+  writes, or one and a later snapshot, leave exactly 48 x (difference of the TIME_SNAP values) in the bit
+  counter of a lane that stays locked.
 
 The compared-bits figure of the workload run is the sum of the bit counters' growth over the locked cycles,
 divided by the number of cycles. With eight locked lanes it is 384.
@@ -315,8 +331,9 @@ cycle at the pins is fixed by the pipeline and is not specified.
 
 Records of one logical lane reach the log in the order they were made. The order between lanes is free.
 
-Each logical lane has one holding register. Up to four records a clk_rx cycle (RECORDS_PER_CYCLE) move from
-the holding registers into four crossing FIFOs, the holding registers being served in round-robin order. A
+Each logical lane has one holding register. Up to RECORDS_PER_CYCLE records a clk_rx cycle (2 as delivered,
+and 2 to 4 accepted) move from the holding registers into RECORDS_PER_CYCLE crossing FIFOs of 8 records each,
+the holding registers being served in round-robin order. A
 new record is lost, and counted in LOST_RECORDS, when its lane's holding register still holds an older record
 at the end of the cycle in which the new one is made. No other record is ever lost in functional mode,
 except those that a reset discards.
@@ -325,15 +342,25 @@ Log and read-out
 ----------------
 
 The log holds 1,024 records in four banks of 256, written as one circular buffer: record i of the log goes to
-bank i mod 4. In each clk_sys cycle, the log takes up to four records from the crossing FIFOs, in the order
+bank i mod 4. In each clk_sys cycle, the log takes at most one record from each crossing FIFO, in the order
 in which they entered them, while it has space. When it holds 1,024 records it takes none, the FIFOs fill,
 then the holding registers, and only then are records lost.
 
 Read-out takes records in log order and presents them on the stream. A bank that is written in a cycle is
-not read in that cycle. The stream follows AXI4-Stream: once axis_tvalid is high, axis_tdata, axis_tlast and
-axis_tvalid hold until a cycle with axis_tready high. With axis_tready held high and records waiting, one
-record is sent every cycle. axis_tlast is high on every (LOG_CONTROL.PACKET + 1)-th record sent since the sys
-reset. A packet stays open until its last record arrives.
+not read in that cycle, and a bank that is not written can be. The stream follows AXI4-Stream: once
+axis_tvalid is high, axis_tdata, axis_tlast and axis_tvalid hold until a cycle with axis_tready high. With
+axis_tready held high and records waiting, one record is sent every cycle while the log takes no records.
+While it takes records, read-out uses the cycles in which the bank of the next record is not written. A cycle
+writes at most RECORDS_PER_CYCLE of the four banks, so with 2 or 3 read-out goes on during a burst of
+records, and with 4 at full rate the stream waits until the writes stop.
+
+Packets have LOG_CONTROL.PACKET + 1 records, and axis_tlast is high on the last record of each. From the sys
+reset the first packet starts with the first record sent. Where the packet that is open at a PACKET write
+ends is free, and every later packet has the new PACKET + 1 records. A packet stays open until its last
+record arrives.
+
+LOG_LEVEL counts the records in the banks. Up to 3 records that have been read wait in the output register
+and its skid buffer, and these are in LOG_WRITTEN but not in LOG_LEVEL.
 
 Register ring
 -------------
@@ -341,8 +368,12 @@ Register ring
 The ring joins a controller and one or more nodes in a loop. A node forwards every beat two clk_ring cycles
 later, because a request and a response with hop count 0 are told apart only by the second beat. A frame
 is 7 beats with ring_in_valid high in 7 consecutive cycles. Beats with valid low separate frames. A beat
-count other than 7 sets RING_STATUS.FRAME_ERROR, and such a fragment is never answered. A node forwards
-it as it arrives unless it was addressed to the node, in which case it is dropped.
+sampled by a node at a clk_ring edge is sampled by the next node two edges later.
+
+A beat count other than 7 sets RING_STATUS.FRAME_ERROR, and such a fragment is never answered. A one-beat
+fragment is forwarded unchanged. A longer one is judged by its first two beats, as a frame is: a request with
+hop count 0 is dropped, and any other is forwarded, a request with its hop count decremented. A fragment
+addressed to the node has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -365,18 +396,21 @@ a write). The chip's two copies therefore answer to hop counts 0 and 1.
 
 A node takes one request at a time. Between taking a request and sending its response it forwards nothing,
 and beats that arrive then are dropped and set RING_STATUS.OVERRUN. The controller must therefore wait for
-each response before sending the next frame. Ring-domain registers answer within 4 cycles of the last beat.
-Registers of the rx and sys domains answer within 16 clk_ring cycles of the last beat. An address that
-matches no register, and any access to a domain whose reset is asserted as seen by the ring node, returns
-bit 2 (error) with data 0, and a write then has no effect. The ring node sees a reset of the rx or sys domain
-up to 4 clk_ring cycles after rst_rx_n or rst_sys_n rises.
+each response before sending the next frame. The first beat of the response to a ring-domain register is
+sampled by the next node at most 4 clk_ring edges after the edge that sampled the request's last beat, and
+that of an rx or sys register at most 16 edges after it. An address that matches no register, and any
+access to a domain whose reset is asserted as seen by the ring node, returns bit 2 (error) with data 0, and
+a write then has no effect. An access whose domain is reset after it was taken and before its response is
+still answered within those 16 edges, and a write answered with the error bit then had no effect. The ring
+node sees a reset of the rx or sys domain up to 4 clk_ring cycles after rst_rx_n or rst_sys_n rises.
 
 A write to an rx or sys register takes effect before its response leaves the node.
 
 Registers
 ---------
 
-Each register is 32 bits. Bits that the table does not name read 0 and ignore writes.
+Each register is 32 bits. Bits that the table does not name read 0 and ignore writes. RX_CONTROL reads 0. A
+write to a read-only register has no effect and is answered without the error bit.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +630,9 @@ The tester follows this sequence:
    period. The other domains get no pulse, so no path between domains is captured. For a ring pattern, set
    TEST_CAPTURE to 0 and give one clk_scan pulse.
 5. Lower test_capture, wait 8 ns, and return to step 2 to unload.
-6. To leave test, lower scan_en, then test_mode.
+6. To leave test, lower scan_en as in step 3, then lower test_mode with clk_scan low for one clk_scan period
+   before and after the edge. The ring clock mux returns to clk_ring at once when test_mode falls.
+7. The registers then hold the last scan load, so each domain must be reset before functional use.
 
 No clock tree sees a pulse shorter than its functional half period at any step. In the layout, where the
 tree's rising and falling delays differ, the functional clock's own high and low phases at each point of the

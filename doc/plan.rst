@@ -84,9 +84,9 @@ Cells that must not be inferred sit behind wrappers: deskew_ram (fakeregfile_64x
 (fakeram_256x64), clock_gate (ICG with its test enable on scan_en), clock_mux, sync_cell (two flops) and
 reset_sync.
 
-RECORDS_PER_CYCLE sets how many records can cross to clk_sys in one clk_rx cycle. It stays at 4, as
-planned, until the first synthesis says otherwise. Values 2 to 4 are accepted, and each step moves about
-2,500 cells.
+RECORDS_PER_CYCLE sets how many records can cross to clk_sys in one clk_rx cycle. It is 2, the value that
+the first synthesis set (run synth-r2, used for the outline below). Values 2 to 4 are accepted, and each
+step moves about 2,500 cells.
 
 Pipeline
 --------
@@ -164,6 +164,11 @@ before L9, by a term that rx_regs forms from the write's address, data and the c
 combinational, so the loop keeps its 7 cycles and no flop is added (interface specification, Lane
 processing).
 
+A physical lane takes the slip requests of the lowest logical lane that LANE_MAP routes it to, and drops
+those of its other readers, so two units on one lane never knock each other out of lock. The owner term is
+formed in lane_permute from the LANE_MAP register alone and meets the request in one more AND input at c+2,
+so it is settled long before the request and the loop keeps its 7 cycles.
+
 The offset moves one bit per slip and wraps from 47 to 0 within the same window. The 47 bits seen twice
 fall inside the relock, before the reseed, so the deskew distance never changes and the RAM never runs
 empty.
@@ -180,6 +185,11 @@ The read distance equals SKEW[p]. Skew 0 comes from the bypass register and skew
 no read ever meets the write to the same address in one cycle. The RAM model flags such a collision. The
 upper 16 data bits of each deskew RAM carry the low bits of the write pointer and a valid flag, which the
 read side checks against the expected distance (DESKEW_STATUS).
+
+The merge register of the first cycle out of reset holds half-words sampled while the domain was in reset,
+and that of the second cycle one such half-word. The fill count and the valid flag therefore start two
+cycles after the reset releases, behind a two-flop count in each lane, which still delivers the first word
+within SKEW[p] + 8 cycles.
 
 Records and the log
 ~~~~~~~~~~~~~~~~~~~
@@ -200,7 +210,9 @@ Consecutive records go to different banks, so no bank is written twice in a cycl
 four banks stay within one record of each other. The log therefore keeps 1,024 records for any spread of
 records and any RECORDS_PER_CYCLE. Both FIFO pointers return to FIFO 0 whenever the FIFOs are reset, to
 avoid the log waiting on an empty FIFO while the next record sits in another. A bank written in a cycle
-is not read in that cycle, and read-out waits one cycle.
+is not read in that cycle, and read-out waits one cycle. A cycle writes the banks of at most
+RECORDS_PER_CYCLE records, so a read waits only when its bank is one of those, and with 2 or 3 the stream
+goes on during a burst of records.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -320,9 +332,11 @@ Each OCC sits beside its clock pin, ahead of the first branch of its tree.
   functional-period pulses, but only when its bit of TEST_CAPTURE is set.
 
 The functional branch goes through the OCC's own clock gate, which is closed whenever test_mode is 1 outside
-the two-pulse window. test_mode reaches each OCC through a synchronizer, and the ring clock mux moves between
-clk_ring and clk_scan with a synchronized handshake on test_mode. The tester holds clk_scan low for one
-clk_scan period around each scan_en edge and changes test_mode only with scan_en low.
+the two-pulse window. test_mode reaches each OCC through a synchronizer. The ring clock mux moves from
+clk_ring to clk_scan with a synchronized handshake on test_mode, and returns to clk_ring at once when
+test_mode falls, because its clk_scan side is cleared without a synchronizer. The tester therefore holds
+clk_scan low for one clk_scan period around each scan_en edge and around the fall of test_mode, and changes
+test_mode only with scan_en low.
 
 TEST_CAPTURE is a ring register on the ring chain, so the scan load sets it. Each at-speed pattern then
 pulses one domain, and no path between clk_rx and clk_sys is captured at a random phase. The ring domain is
@@ -555,7 +569,7 @@ Speed grade 56G (release 2.0)
 -----------------------------
 
 The 56G grade takes lanes at 56.25 Gb/s, so clk_rx runs at the line rate over 48, 853 ps. Everything else
-is release 1.2's: the function (the RTL with the slip patch), the L outline and die, the pins and their
+is that of the 1.107 GHz block: the function (the same RTL), the L outline and die, the pins and their
 order, the twelve RAMs, the other three clocks, the modes and every other target. The grade drops into the
 same place on the chip, next to the same PLL.
 
@@ -594,11 +608,9 @@ The PHY window keeps its share of the half period (28 and 189 of 426.5 ps, as 30
 
 The grade is a configuration of its own. signoff/ripple_lm_56g.toml includes the grade's locked limits and
 sets the three variables as mode variables, and ``make GRADE=56g TARGET`` (or ``make 56g-TARGET``) exports
-them to the flow, where the constraint files read them. The grade builds in build/ripple_lm_56g from
-release 1.2's patched copy of the RTL, at 7 threads where release 1.x uses 8, so that both fit the 15 cores
-in one clean run. In route-r15 both chains built side by side in 2 h 00 min, and the whole ``make signoff``
-took 4 h 55 min with 25.4 GB of memory in use at its peak (runs/16_clean_signoff.rst). Each stage reads its own settings from flow/grade_56g/STAGE.tcl, which release 1.x never
-reads, so releases 1.0 to 1.2 still rebuild as before.
+them to the flow, where the constraint files read them. The grade builds in build/ripple_lm_56g from the
+same RTL, at 7 threads where the 1.107 GHz block uses 8, so that both fit the 15 cores in one run. Each
+stage reads its own settings from flow/grade_56g/STAGE.tcl, which the 1.107 GHz block never reads.
 
 PHY capture window
 ~~~~~~~~~~~~~~~~~~
@@ -813,7 +825,7 @@ The fix planned for each class:
 
 The classes that pass keep the margins that the retime lists, the crossbar +82.73 ps into the check units
 among them. If a class still cannot close by floorplan, placement, tree and sizing, an RTL change is made
-for the grade only, as a patch applied after the slip patch, with the timing report as its reason. It keeps
+for the grade only, as a patch applied to a copy of the RTL, with the timing report as its reason. It keeps
 every cycle count of the interface specification, passes the same bench and gets its own review row.
 
 Relock loop in the grade

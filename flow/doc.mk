@@ -49,41 +49,18 @@ notch-table:
 	  || { tail -20 $(DOC_WORK)/notch_shapes.log; false; }
 	python3 scripts/notch_table.py --run $(RUN) --facts $(DOC_WORK)/notch_shapes.txt --out $(NOTCH_TABLE_OUT)
 
-# RELEASE 1.2 AGAINST RELEASE 1.1
-# The cells and nets that the slip ECO changed, from the DEF of both
-# databases, and the before-and-after table of the run record, from one
-# make signoff that judged both releases.
-SLIP_CHANGES  := $(BUILD)/slip/changes.rpt
-SLIP_COMPARE  ?= runs/12_slip_compare.rst
 STEP_LOGS     ?= build/signoff_steps
 
-.PHONY: slip-changes slip-compare
-
-slip-changes:
-	@for file in $(NOTCH_DB:.odb=.def) $(SLIP_DB:.odb=.def); do \
-	  test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
-	done
-	python3 scripts/slip_changes.py --before $(NOTCH_DB:.odb=.def) --after $(SLIP_DB:.odb=.def) --out $(SLIP_CHANGES)
-
-slip-compare: slip-changes
-	@test -n "$(RUN)" || { echo "RUN must name the run that judged both releases, as in RUN=route-r13" >&2; false; }
-	python3 scripts/release_compare.py \
-	  --before-run "$(RUN), release 1.1" --before-report build/signoff/ripple_lm/report.json \
-	  --before-clocks $(STEP_LOGS)/clocks.log --before-cells $(STEP_LOGS)/cells.log \
-	  --after-run "$(RUN), release 1.2" --after-report build/signoff/ripple_lm_slip/report.json \
-	  --after-clocks $(STEP_LOGS)/slip_clocks.log --after-cells $(STEP_LOGS)/slip_cells.log \
-	  --changes $(SLIP_CHANGES) --out $(SLIP_COMPARE)
-
-# RELEASE 1.2 AGAINST THE 56G GRADE
+# THE 1.107 GHZ BLOCK AGAINST THE 56G GRADE
 # From the release runs of both: each sign-off report and the clock and cell
 # checks of a make signoff (STEP_LOGS), or files named in their place.
 GRADE_COMPARE ?= runs/14_grade_compare.rst
 BEFORE_RUN    ?=
 AFTER_RUN     ?=
-BEFORE_REPORT ?= build/signoff/ripple_lm_slip/report.json
+BEFORE_REPORT ?= build/signoff/ripple_lm/report.json
 AFTER_REPORT  ?= build/signoff/ripple_lm_56g/report.json
-BEFORE_CLOCKS ?= $(STEP_LOGS)/slip_clocks.log
-BEFORE_CELLS  ?= $(STEP_LOGS)/slip_cells.log
+BEFORE_CLOCKS ?= $(STEP_LOGS)/clocks.log
+BEFORE_CELLS  ?= $(STEP_LOGS)/cells.log
 AFTER_CLOCKS  ?= $(STEP_LOGS)/g56_clocks.log
 AFTER_CELLS   ?= $(STEP_LOGS)/g56_cells.log
 
@@ -92,7 +69,7 @@ AFTER_CELLS   ?= $(STEP_LOGS)/g56_cells.log
 grade-compare:
 	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "BEFORE_RUN and AFTER_RUN must name the runs" >&2; false; }
 	python3 scripts/release_compare.py --power $(if $(ANY_VERDICT),--any-verdict) \
-	  --before-run "$(BEFORE_RUN), release 1.2" --before-report $(BEFORE_REPORT) \
+	  --before-run "$(BEFORE_RUN), release 1.3" --before-report $(BEFORE_REPORT) \
 	  --before-clocks $(BEFORE_CLOCKS) --before-cells $(BEFORE_CELLS) \
-	  --after-run "$(AFTER_RUN), 56G grade" --after-report $(AFTER_REPORT) \
+	  --after-run "$(AFTER_RUN), release 2.1 (56G grade)" --after-report $(AFTER_REPORT) \
 	  --after-clocks $(AFTER_CLOCKS) --after-cells $(AFTER_CELLS) --out $(GRADE_COMPARE)

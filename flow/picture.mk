@@ -1,10 +1,11 @@
 # LAYOUT PICTURE
-# The released database (the slip ECO's) is read as it stands and never
-# rebuilt here, so the picture can be drawn while the layout stages run.
+# The signed-off database (the notch ECO's, or the grade's trim stage) is
+# read as it stands and never rebuilt here, so the picture can be drawn
+# while the layout stages run.
 # PICTURE_DB names another stage's database, and PICTURE_DIR can point
 # elsewhere for a scratch copy.
 KLAYOUT     ?= klayout
-PICTURE_DB  ?= $(SLIP_DB)
+PICTURE_DB  ?= $(CHECK_DB)
 PICTURE_DIR ?= $(patsubst %/,%,$(dir $(PICTURE_DB)))
 PICTURE     := $(PICTURE_DIR)/$(DESIGN)_layout.png
 PICTURE_BOXES := $(PICTURE_DIR)/$(DESIGN)_layout.boxes
@@ -12,7 +13,7 @@ PICTURE_BOXES := $(PICTURE_DIR)/$(DESIGN)_layout.boxes
 .PHONY: layout-picture
 
 layout-picture:
-	@test -n "$(PICTURE_DB)" || { echo "PICTURE_DB is not set, so flow/slip_eco.mk is missing" >&2; false; }
+	@test -n "$(PICTURE_DB)" || { echo "PICTURE_DB is not set, so flow/stage_checks.mk is missing" >&2; false; }
 	@test -f $(PICTURE_DB) || { echo "$(PICTURE_DB) is missing" >&2; false; }
 	@mkdir -p $(PICTURE_DIR)
 	@rm -f $(PICTURE) $(PICTURE_BOXES)

@@ -11,8 +11,8 @@ BUILD       ?= build/$(DESIGN)
 OPENROAD    ?= openroad
 
 RUN            ?=
-RETIME_DB      ?= $(BUILD)/slip_eco/$(DESIGN).odb
-RETIME_SPEF    ?= $(BUILD)/slip_eco/$(DESIGN).spef
+RETIME_DB      ?= $(BUILD)/notch_eco/$(DESIGN).odb
+RETIME_SPEF    ?= $(BUILD)/notch_eco/$(DESIGN).spef
 RETIME_WORK    ?= $(BUILD)/retime
 RETIME_RST     ?= runs/13_grade_retime_table.rst
 RETIME_MODES   := func shift capture
@@ -21,8 +21,6 @@ RETIME_CORNERS := SS FF
 # Timing repeats at any thread count, so the sessions keep to 4 threads.
 RETIME_THREADS ?= 4
 
-# The slip ECO changed no instance or register name, so the repository's RTL
-# names the cells of release 1.2 as well.
 RETIME_RTL     ?= rtl
 
 # The grade reaches the constraints through the environment. An empty
@@ -32,7 +30,7 @@ RETIME_GRADE   ?= RX_PERIOD_PS=853 PHY_WINDOW_PS="28 189" CROSSING_BOUND_PS=850
 .PHONY: retime
 
 retime:
-	@test -n "$(RUN)" || { echo "RUN must name the run of the database, as in RUN=slip-r2" >&2; false; }
+	@test -n "$(RUN)" || { echo "RUN must name the run of the database, as in RUN=route-r16" >&2; false; }
 	@for file in $(RETIME_DB) $(RETIME_SPEF); do \
 	  test -f $$file || { echo "$$file is missing" >&2; exit 1; }; \
 	done

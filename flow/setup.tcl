@@ -3,9 +3,8 @@ set ::root [file normalize [file join [file dirname [info script]] ..]]
 set ::build [file join $::root build $::design]
 
 # SPEED GRADE
-# A grade other than release 1.x's builds in a folder of its own from the
-# patched copy of the RTL there, and each stage reads its own settings from
-# flow/grade_GRADE/STAGE.tcl.
+# A grade other than the 1.107 GHz one builds in a folder of its own, and
+# each stage reads its own settings from flow/grade_GRADE/STAGE.tcl.
 set ::grade ""
 if {[info exists ::env(RIPPLE_GRADE)]} {
   set ::grade $::env(RIPPLE_GRADE)
@@ -13,7 +12,6 @@ if {[info exists ::env(RIPPLE_GRADE)]} {
 set ::source_root $::root
 if {$::grade ne ""} {
   set ::build [file join $::root build ${::design}_$::grade]
-  set ::source_root [file join $::build slip src]
 }
 
 proc grade_settings {stage} {

@@ -3,7 +3,6 @@ set -u
 
 cd "$(dirname "$0")/.."
 config=signoff/ripple_lm.toml
-slip_config=signoff/ripple_lm_slip.toml
 grade_config=signoff/ripple_lm_56g.toml
 logs=build/ci
 mkdir -p "$logs"
@@ -50,41 +49,42 @@ signoff_wait() {
 }
 
 # FUNCTION
-# Lock, design and bench of every configuration run side by side, the
-# grade's with coverage and mutants, on the 15 cores between them.
-step slip_src make slip-src
+# Lock, design and bench of both configurations run side by side, the
+# 1.107 GHz block's with coverage and mutants, on the 15 cores between them.
 step grade_src make 56g-grade-design
-signoff run "$slip_config" --only lock,design,bench -j 4 --out build/signoff/ci-slip \
-  > "$logs/slip_bench.signoff" 2>&1 &
-slip_bench=$!
-signoff run "$config" --only lock,design,bench -j 4 --out build/signoff/ci \
-  > "$logs/bench.signoff" 2>&1 &
-release_bench=$!
-step grade_bench signoff_step "$grade_config" "$logs/grade_bench.signoff" \
-  --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci-56g
-step bench signoff_wait "$release_bench" "$logs/bench.signoff"
-step slip_bench signoff_wait "$slip_bench" "$logs/slip_bench.signoff"
+signoff run "$grade_config" --only lock,design,bench -j 4 --out build/signoff/ci-56g \
+  > "$logs/grade_bench.signoff" 2>&1 &
+grade_bench=$!
+step bench signoff_step "$config" "$logs/bench.signoff" \
+  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+step grade_bench signoff_wait "$grade_bench" "$logs/grade_bench.signoff"
 
 # OWN CHECKS
 step rx_capture tests/unit/run.sh
 step occ_check tests/occ_check/run.sh
 step reset_x tests/reset_x/run.sh
 step shift_proof tests/proofs/shift_d.sh
-step slip_patch_cases tests/cases/slip_patch_cases.sh
-step grade_rx_capture make 56g-slip-unit
 step grade_occ_check make 56g-occ-check
-step grade_reset_x make 56g-slip-reset-x
-step grade_bench_carry make 56g-slip-bench-carry
-step grade_bench_records make 56g-slip-bench-records
+step grade_reset_x make 56g-rtl-reset-x
+step grade_bench_carry make 56g-bench-carry
+step grade_bench_records make 56g-bench-records
 
-# GRADE SYNTHESIS AND PLACEMENT
-# Release 1.x's placement is frozen, and make signoff rebuilds it.
+# SYNTHESIS AND PLACEMENT
+# Both configurations are placed side by side, at 8 and 7 threads.
+make synth place > "$logs/place_build.log" 2>&1 &
+release_place=$!
 step grade_synth make 56g-synth
 step grade_size signoff_step "$grade_config" "$logs/grade_size.signoff" --only size --out build/signoff/ci-56g-size
 step grade_place make 56g-place
+step place wait "$release_place"
+step size signoff_step "$config" "$logs/size.signoff" --only size --out build/signoff/ci-size
+step floorplan make check-floorplan
 step grade_floorplan make 56g-check-floorplan
+step early signoff_step "$config" "$logs/early.signoff" \
+  --early build/ripple_lm/place/ripple_lm.odb -j 8 --out build/signoff/ci-early
 step grade_early signoff_step "$grade_config" "$logs/grade_early.signoff" \
-  --early build/ripple_lm_56g/place/ripple_lm.odb -j 8 --out build/signoff/ci-56g-early
+  --early build/ripple_lm_56g/place/ripple_lm.odb -j 7 --out build/signoff/ci-56g-early
+step scan_shift make scan-shift
 step grade_scan_shift make 56g-scan-shift
 
 echo

@@ -58,49 +58,32 @@ step clocks openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl
 step cells openroad -no_init -exit scripts/check_cells.tcl
 step power_sources make check-power-sources
 step views make check-views
-
-# SLIP ECO
-step slip_signoff signoff_step signoff/ripple_lm_slip.toml "$logs/slip_signoff.signoff" ${SIGNOFF_ARGS:-} \
-  --out build/signoff/ripple_lm_slip
-grep '^SIGNOFF ' "$logs/slip_signoff.signoff" | sed 's/^/        /'
-
-step slip_rx_capture make slip-unit
-step slip_reset_x make slip-reset-x
-step slip_bench_carry make slip-bench-carry
-step slip_bench_records make slip-bench-records
-step slip_scan_shift make slip-scan-shift
-step slip_occ_gate make slip-occ-gate
-step slip_floorplan make slip-check-floorplan
-step slip_clocks make slip-check-clocks THREADS="$threads"
-step slip_cells make slip-check-cells
-step slip_power_sources make slip-check-power-sources
-step slip_views make slip-check-views
-step slip_notch_table make slip-notch-table
+step routed_floorplan make stage-check-floorplan THREADS="$threads"
+step notch_table make stage-notch-table
 
 # 56G GRADE
-# The grade's own build, judged by its configuration. The checks of the
-# patched copy and of a later database run again in the grade's folder, on
-# its final database and at its clk_rx period.
+# The grade's own build, judged by its configuration. The RTL checks run
+# again at its clk_rx period, and the layout checks on its trim database.
 grade="make --no-print-directory GRADE=56g"
 step g56_signoff signoff_step signoff/ripple_lm_56g.toml "$logs/g56_signoff.signoff" ${SIGNOFF_ARGS:-} \
   --out build/signoff/ripple_lm_56g
 grep '^SIGNOFF ' "$logs/g56_signoff.signoff" | sed 's/^/        /'
 
-step g56_rx_capture $grade slip-unit
+step g56_rx_capture $grade rtl-unit
 step g56_occ_check $grade occ-check
-step g56_reset_x $grade slip-reset-x
-step g56_bench_carry $grade slip-bench-carry
-step g56_bench_records $grade slip-bench-records
-step g56_scan_shift $grade slip-scan-shift
-step g56_occ_gate $grade slip-occ-gate
+step g56_reset_x $grade rtl-reset-x
+step g56_bench_carry $grade bench-carry
+step g56_bench_records $grade bench-records
+step g56_scan_shift $grade stage-scan-shift
+step g56_occ_gate $grade stage-occ-gate
 step g56_floorplan $grade check-floorplan THREADS="$threads"
-step g56_routed_floorplan $grade slip-check-floorplan THREADS="$threads"
-step g56_clocks $grade slip-check-clocks THREADS="$threads"
-step g56_cells $grade slip-check-cells
-step g56_power_sources $grade slip-check-power-sources
-step g56_views $grade slip-check-views
+step g56_routed_floorplan $grade stage-check-floorplan THREADS="$threads"
+step g56_clocks $grade stage-check-clocks THREADS="$threads"
+step g56_cells $grade stage-check-cells
+step g56_power_sources $grade stage-check-power-sources
+step g56_views $grade stage-check-views
 step g56_pins $grade check-pin-table
-step g56_notch_table $grade slip-notch-table
+step g56_notch_table $grade stage-notch-table
 
 echo
 if [ $failed -ne 0 ]; then

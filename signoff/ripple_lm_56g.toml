@@ -105,10 +105,8 @@ from = ["rst_ring_n", "rst_rx_n", "rst_sys_n"]
 reason = "in test modes the reset pins drive the resets through the synchronizers' bypass, and the tester holds them high"
 
 # OWN CHECKS ON BAD INPUTS
-# Each patch plants its fault in the project's RTL, and make slip-src carries
-# it into the grade's patched copy, which the reset and unit checks read. The
-# OCC check reads its four units from rtl/, which release 1.2's patch leaves
-# alone, and runs at the grade's period.
+# Each patch plants its fault in the project's RTL, which the grade shares.
+# The OCC and reset checks run at the grade's period.
 [[fault]]
 name = "occ_plain_and_gate"
 patch = "tests/faults/occ_plain_and_gate.patch"
@@ -118,13 +116,11 @@ says = "OCC CHECK FAIL"
 [[fault]]
 name = "ring_node_state_no_reset"
 patch = "tests/faults/ring_node_state_no_reset.patch"
-build = "make GRADE=56g slip-src"
-command = "env RX_PERIOD_PS=853 RESET_X_SRC=build/ripple_lm_56g/slip/src RESET_X_OUT=build/ripple_lm_56g/reset_x tests/reset_x/run.sh"
+command = "env RX_PERIOD_PS=853 RESET_X_OUT=build/ripple_lm_56g/reset_x tests/reset_x/run.sh"
 says = "RESET X CHECK FAIL"
 
 [[fault]]
 name = "rx_capture_half_swap"
 patch = "tests/faults/rx_capture_half_swap.patch"
-build = "make GRADE=56g slip-src"
-command = "env RX_CAPTURE=build/ripple_lm_56g/slip/src/rtl/rx_capture.sv tests/unit/run.sh"
+command = "tests/unit/run.sh"
 says = "is no {B(k-1), A(k)} pair"
