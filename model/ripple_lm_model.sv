@@ -121,8 +121,9 @@ package ripple_lm_model;
       errors = saturating_add(errors, error_bits);
     endfunction
 
-    // The snapshot holds the values before that cycle's compare, and a clear drops that compare.
-    function void strobe(bit snapshot, bit clear);
+    // One RX_CONTROL write and the compare of its cycle. The snapshot holds the values before that
+    // compare. A clear alone drops the compare, and a clear with a snapshot starts the new counts with it.
+    function void strobe(bit snapshot, bit clear, bit counted, longint error_count);
       if (snapshot) begin
         snap_bits   = bits;
         snap_errors = errors;
@@ -131,6 +132,7 @@ package ripple_lm_model;
         bits   = 0;
         errors = 0;
       end
+      if (counted && (snapshot || !clear)) count(1, error_count);
     endfunction
   endclass
 
@@ -328,6 +330,15 @@ package ripple_lm_model;
     return int'((lane_map >> (3 * logical)) & 32'h7);
   endfunction
 
+  // A physical lane takes the slip requests of the lowest logical lane that the map routes it to. The
+  // other readers' requests are dropped.
+  function automatic bit slip_owner(bit [31:0] lane_map, int logical);
+    /*verilator no_inline_task*/
+    for (int lower = 0; lower < logical; lower++)
+      if (map_source(lane_map, lower) == map_source(lane_map, logical)) return 0;
+    return 1;
+  endfunction
+
   function automatic bit [31:0] make_lane_map(int sources[LANES]);
     /*verilator no_inline_task*/
     bit [31:0] lane_map;
@@ -436,13 +447,16 @@ package ripple_lm_model;
 
   // The slip request of a restarted unit's compare of word T, when the first word of the new setting
   // is F. It goes to the source of the old setting. A LANE_MAP write drops the request of its last
-  // cycle, and a CHECK write lets it out.
-  function automatic slip_route_t slip_route(longint compare_word, longint first_word, bit map_write);
+  // cycle, and a CHECK write lets it out. A request is also dropped when the unit does not own its
+  // source in the map in force as it leaves, which is the old map for a request that is sent.
+  function automatic slip_route_t slip_route(longint compare_word, longint first_word, bit map_write,
+                                             bit owner);
     /*verilator no_inline_task*/
     longint cycle;
     cycle = compare_word + COMPARE_LAG;
     if (cycle >= first_word) return SLIP_NO_COMPARE;
     if (cycle == first_word - 1 && map_write) return SLIP_DROPPED;
+    if (!owner) return SLIP_DROPPED;
     return SLIP_SENT;
   endfunction
 

@@ -361,6 +361,9 @@ class ripple_lm_bench;
   bit [63:0]   held_data      = 64'd0;
   bit          held_last      = 1'b0;
   bit          continuity_on  = 1'b0;
+  bit          rate_watch     = 1'b0;     // log each clk_sys cycle for the read-out rate
+  bit          rate_sent    [$];
+  bit          rate_waiting [$];
   longint      received       = 0;
   longint      received_kind [4];
   longint      lock_time [LANES];         // timestamp of each lane's last checked lock record
@@ -488,6 +491,10 @@ class ripple_lm_bench;
         if (continuity_on && tready && pending_bits() > 0) begin
           continuity_checked++;
           if (!tvalid) fail("no record sent with tready high and records waiting in the log");
+        end
+        if (rate_watch) begin
+          rate_sent.push_back(tvalid && tready);
+          rate_waiting.push_back(tready && pending_bits() > 0);
         end
         if (tvalid && tready) take_stream_record(tdata, tlast);
         held      = tvalid && !tready;
@@ -1014,18 +1021,19 @@ class ripple_lm_bench;
     take_snapshot(RX_SNAPSHOT, third);
     foreach (tracker[l]) errors_at[2][l] = tracker[l].counted_errors;
 
-    // Every lane compares once a cycle, so the snapshot timestamps count the compares.
+    // Every lane compares once a cycle, so the snapshot timestamps count the compares. No error falls
+    // near a snapshot, so the compares of the write cycles are clean.
     for (int l = 0; l < LANES; l++) begin
       counters[l] = new();
-      counters[l].strobe(1'b1, 1'b1);
+      counters[l].strobe(1'b1, 1'b1, 1'b1, 0);
       counters[l].count(second.timestamp - first.timestamp - 1, errors_at[1][l] - errors_at[0][l]);
-      counters[l].strobe(1'b1, 1'b0);
+      counters[l].strobe(1'b1, 1'b0, 1'b1, 0);
       if (second.bits[l] != counters[l].snap_bits || second.errors[l] != counters[l].snap_errors)
         fail($sformatf("lane %0d counters %0d/%0d after SNAPSHOT|CLEAR over %0d cycles, expected %0d/%0d", l,
                        second.bits[l], second.errors[l], second.timestamp - first.timestamp,
                        counters[l].snap_bits, counters[l].snap_errors));
-      counters[l].count(third.timestamp - second.timestamp, errors_at[2][l] - errors_at[1][l]);
-      counters[l].strobe(1'b1, 1'b0);
+      counters[l].count(third.timestamp - second.timestamp - 1, errors_at[2][l] - errors_at[1][l]);
+      counters[l].strobe(1'b1, 1'b0, 1'b1, 0);
       if (third.bits[l] != counters[l].snap_bits || third.errors[l] != counters[l].snap_errors)
         fail($sformatf("lane %0d counters %0d/%0d after %0d more cycles, expected %0d/%0d", l, third.bits[l],
                        third.errors[l], third.timestamp - second.timestamp, counters[l].snap_bits,
@@ -1043,12 +1051,60 @@ class ripple_lm_bench;
       $display("FIGURE compared_bits_per_cycle %0.3f", real'(growth) / real'(cycles));
     if (cycles > 0 && growth != 384 * cycles)
       fail($sformatf("compared bits per cycle %0.3f, 384 expected", real'(growth) / real'(cycles)));
+    part = "snap_clear";
+    snapshot_clear_errors();
+    part = "";
     finish_checks(1);
     note($sformatf("workload: %0d locked cycles between snapshots, %0d bits compared, %0d error records, %0d multi-bit groups",
                    cycles, growth, received_kind[KIND_ERROR], groups));
     note($sformatf("workload: checked count and first position of %0d words with 4 to 12 errors in one 12-position group, every group of every lane",
                    dense));
-    note("workload: checked bit and error counters per lane against the records, and that SNAPSHOT|CLEAR drops one compare");
+    note("workload: checked bit and error counters per lane against the records, and that SNAPSHOT|CLEAR keeps the compare of its cycle in the new counts");
+  endtask
+
+  // SNAPSHOT WITH CLEAR ACROSS ERRORS
+  // One lane carries errors in every word for 250 words, and SNAPSHOT|CLEAR is written while they run.
+  // The compare of the write's cycle must land in exactly one of the two counts, so the snapshot and a
+  // later plain snapshot add up to every error of the records. The write's cycle falls inside the
+  // errors when the first snapshot lies strictly between 0 and the total, because every word has one.
+  // Records on two lanes every cycle come faster than the log takes them at RECORDS_PER_CYCLE 2, and a
+  // record lost that way would hide its errors from the sum.
+  task snapshot_clear_errors();
+    snapshot_t split;
+    snapshot_t after;
+    longint    counted_from [LANES];
+    longint    total;
+    longint    first_word;
+    int        lane;
+
+    ready_mode = READY_HIGH;
+    drain(5000.0);
+    reg_write(REG_RX_CONTROL, RX_CLEAR);
+    foreach (tracker[l]) counted_from[l] = tracker[l].counted_errors;
+
+    lane = $urandom_range(LANES - 1);
+    if (!tracker[lane].ready()) fail($sformatf("bench: lane %0d not ready for errors", lane));
+    first_word = future_word(tracker[lane].key, 8);
+    for (int word = 0; word < 250; word++)
+      schedule_word(lane, first_word + word, random_positions($urandom_range(3, 1)), tracker[lane].key);
+    take_snapshot(RX_SNAPSHOT | RX_CLEAR, split);
+    drain(5000.0);
+    take_snapshot(RX_SNAPSHOT, after);
+
+    for (int l = 0; l < LANES; l++) begin
+      total = tracker[l].counted_errors - counted_from[l];
+      if (after.bits[l] != WORD_BITS * (after.timestamp - split.timestamp))
+        fail($sformatf("lane %0d BITS %0d after SNAPSHOT|CLEAR at TIME_SNAP %0d and SNAPSHOT at %0d, expected 48 x %0d",
+                       l, after.bits[l], split.timestamp, after.timestamp, after.timestamp - split.timestamp));
+      if (split.errors[l] + after.errors[l] != total)
+        fail($sformatf("lane %0d ERRORS %0d at SNAPSHOT|CLEAR and %0d at the next SNAPSHOT, %0d errors in its records",
+                       l, split.errors[l], after.errors[l], total));
+    end
+    if (split.errors[lane] == 0 || split.errors[lane] >= tracker[lane].counted_errors - counted_from[lane])
+      fail($sformatf("bench: SNAPSHOT|CLEAR came outside the errors of lane %0d (%0d of %0d before it)", lane,
+                     split.errors[lane], tracker[lane].counted_errors - counted_from[lane]));
+    note($sformatf("workload: checked SNAPSHOT|CLEAR during errors in every word of lane %0d, no error lost or counted twice, BITS 48 x %0d cycles to the next SNAPSHOT",
+                   lane, after.timestamp - split.timestamp));
   endtask
 
   // ORDERS
@@ -1256,6 +1312,7 @@ class ripple_lm_bench;
     int     hunts     [LANES];
     int     planned   [LANES];
     int     markers   [LANES];
+    int     earlier_failures;
     bit     busy;
 
     bring_up();
@@ -1339,6 +1396,14 @@ class ripple_lm_bench;
       if (tracker[l].wraps < ((l < 2) ? 5 : 2))
         fail($sformatf("lane %0d offset wrapped only %0d times", l, tracker[l].wraps));
     end
+
+    // SHARED LANE
+    // A failed trial can leave lanes 0 and 5 slipping each other, so the run stops there.
+    earlier_failures = failures;
+    part = "shared_lane";
+    shared_lane_trials();
+    if (failures > earlier_failures) return;
+    part = "";
     finish_checks(1);
     for (int l = 0; l < LANES; l++)
       note($sformatf("relock: lane %0d skew %0d, %0d losses, relock %0d to %0d cycles after (%0d not 7), %0d wraps, %0d short bursts",
@@ -1350,10 +1415,213 @@ class ripple_lm_bench;
     note("relock: checked relock within 9 cycles, each marker's position and word from the slips, timestamps of every lane aligned afterwards, DESKEW_STATUS 0");
   endtask
 
+  // SHARED LANE
+  // Lanes 0 and 5 read physical lane 0, and one error bit in word T reaches both. Only lane 0, the lower,
+  // moves the lane. A loss of lock on lane 0 slips it, so lane 5 sees the new offset from T + 6 on, loses
+  // lock and relocks there without a slip of its own. A loss on lane 5 alone moves nothing. Both lanes
+  // are then watched for 1,000 clean cycles, in which they must write nothing more, and a marker on the
+  // ordinary trackers checks the offset that they kept.
+  task shared_trial(string name, int low_threshold, int high_threshold);
+    expected_record_t owed [2][$];
+    int               lanes [2];
+    int               thresholds [2];
+    int               p;
+    int               position;
+    longint           key;
+    longint           word;
+    bit               slipped;
+    string            where;
+    int               earlier_failures;
+
+    lanes = '{0, 5};
+    thresholds = '{low_threshold, high_threshold};
+    p = source_of(0);
+    for (int i = 0; i < 2; i++) set_check(lanes[i], make_check(5, thresholds[i], 1));
+    key = tracker[0].key;
+    if (!tracker[0].ready() || !tracker[5].ready() || tracker[5].key != key) begin
+      fail($sformatf("%s: lanes 0 and 5 on physical lane %0d are not locked on one key", name, p));
+      return;
+    end
+
+    watched_records.delete();
+    watched = 8'h21;
+    word = future_word(key, 10);
+    position = $urandom_range(WORD_BITS - 1);
+    schedule_word(0, word, 48'd1 << position, key);
+    where = $sformatf("%s (THRESHOLD %0d and %0d, error in ts %0d)", name, low_threshold, high_threshold, word);
+    while (flip_map.size() > 0) rx_cycles(10);
+    rx_cycles(40);
+
+    for (int i = 0; i < 2; i++) begin
+      owed[i].push_back(make_record(kind_at(thresholds[i], 1), word, position, 1));
+      if (kind_at(thresholds[i], 1) == KIND_LOSS) owed[i].push_back(make_record(KIND_LOCK, word + 7, 0, 0));
+    end
+    slipped = kind_at(low_threshold, 1) == KIND_LOSS && slip_owner(lane_map_model, 0);
+    if (slipped && kind_at(high_threshold, 1) == KIND_ERROR) slipped_records(5, p, word + SLIP_WORDS, key, owed[1]);
+
+    rx_cycles(1000);
+    watched = 0;
+    earlier_failures = failures;
+    for (int i = 0; i < 2; i++) begin
+      match_watched(where, lanes[i], owed[i], -1);
+      tracker[lanes[i]].relocked(slipped ? key_after_slip(key) : key);
+    end
+    if (failures > earlier_failures) return;
+
+    for (int i = 0; i < 2; i++) set_check(lanes[i], make_check(5, 8, 1));
+    key = tracker[0].key;
+    schedule_word(0, future_word(key, 8), random_positions(1), key);
+    drain(3000.0);
+  endtask
+
+  task shared_lane_trials();
+    int shared_map [LANES] = '{0, 1, 2, 3, 4, 0, 6, 7};
+    int earlier_failures;
+    earlier_failures = failures;
+    keep_words = 1;
+    set_lane_map(make_lane_map(shared_map));
+    wait_locks(8'h20, 3000.0, "lane 5 moved onto physical lane 0");
+    probe_keys(8'h20);
+    drain(3000.0);
+    shared_trial("owner loses lock", 1, 8);
+    if (failures > earlier_failures) return;
+    shared_trial("reader loses lock", 8, 1);
+    if (failures > earlier_failures) return;
+    shared_trial("both lose lock", 1, 1);
+    keep_words = 0;
+    note("relock: checked lanes 0 and 5 on physical lane 0 with one error bit, a loss on lane 0, on lane 5 and on both, only lane 0 slips the lane, one slip, and both stay locked for 1,000 cycles after");
+  endtask
+
+  // RECORDS PER CYCLE
+  // The bench has no access to RECORDS_PER_CYCLE, so it is measured. Lanes 0 to 3 make a record in each
+  // of three cycles, eight times over. The holding registers pass R records a cycle, so in the second and
+  // third cycle of each burst 4 - R records still wait and the new ones are lost, 16 x (4 - R) in all.
+  // The bursts are short, so the FIFOs never fill.
+  task measure_records_per_cycle(output int records);
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    longint    word;
+    int        lost;
+
+    ready_mode = READY_HIGH;
+    drain(5000.0);
+    reg_read(REG_LOST_RECORDS, lost_before);
+    losses_allowed = 1;
+    word = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (!tracker[l].ready()) fail($sformatf("bench: lane %0d not ready for the measurement", l));
+      if (future_word(tracker[l].key, 8) > word) word = future_word(tracker[l].key, 8);
+    end
+    for (int l = 0; l < 4; l++)
+      for (int burst = 0; burst < 8; burst++)
+        for (int i = 0; i < 3; i++) schedule_word(l, word + 12 * burst + i, random_positions(1), tracker[l].key);
+    while (flip_map.size() > 0) rx_cycles(10);
+    rx_cycles(40);
+    losses_allowed = 0;
+    drain(5000.0);
+    reg_read(REG_LOST_RECORDS, lost_after);
+    lost = int'(lost_after - lost_before);
+    records = 4 - lost / 16;
+    if (lost % 16 != 0 || records < 1)
+      fail($sformatf("%0d of 96 records lost in eight bursts of three cycles on four lanes, which fits no RECORDS_PER_CYCLE",
+                     lost));
+    note($sformatf("stream: RECORDS_PER_CYCLE measured as %0d, %0d of 96 records lost in eight bursts of three cycles on four lanes",
+                   records, lost));
+  endtask
+
+  // READ-OUT DURING WRITES
+  // R lanes make an error record in every cycle for 700 cycles. That is more than the R FIFOs pass to
+  // the log, so the log is written with R records in every clk_sys cycle and fills. A bank that is not
+  // written can be read, and at most R banks are written a cycle. With R = 2 the read bank is then
+  // written in at most one cycle in a row, and with R = 3 in at most three, so every 50 cycles send at
+  // least 25 and 12 records. With R = 4 every bank can be written in every cycle, so no rate is asked and
+  // two lanes run for the records alone.
+  task readout_during_writes(int records);
+    int        lanes [$];
+    int        order [LANES];
+    longint    first_word;
+    longint    start;
+    int        bound;
+    int        count;
+    int        lowest;
+    int        lowest_at;
+    int        judged;
+    int        quiet_run;
+    int        longest_quiet;
+    string     named;
+
+    ready_mode = READY_HIGH;
+    drain(5000.0);
+    foreach (order[l]) order[l] = l;
+    order.shuffle();
+    for (int i = 0; i < ((records < 4) ? records : 2); i++) lanes.push_back(order[i]);
+    named = "";
+    foreach (lanes[i]) named = {named, (i == 0) ? "" : (i + 1 == lanes.size()) ? " and " : ", ", $sformatf("%0d", lanes[i])};
+    losses_allowed = 1;
+    foreach (lanes[i]) begin
+      if (!tracker[lanes[i]].ready()) fail($sformatf("bench: lane %0d not ready for the burst", lanes[i]));
+      first_word = future_word(tracker[lanes[i]].key, 8);
+      for (int word = 0; word < 700; word++)
+        schedule_word(lanes[i], first_word + word, random_positions($urandom_range(3, 1)), tracker[lanes[i]].key);
+    end
+
+    // The first 120 cycles fill the FIFOs and the output stages, and the last words are still in the
+    // pipeline when the watch ends.
+    start = rx_cycle;
+    rx_cycles(120);
+    rate_sent.delete();
+    rate_waiting.delete();
+    rate_watch = 1;
+    while (rx_cycle < start + 700) rx_cycles(1);
+    rate_watch = 0;
+    while (flip_map.size() > 0) rx_cycles(10);
+    rx_cycles(40);
+    losses_allowed = 0;
+    drain(20000.0);
+
+    // every 50-cycle window in which records waited throughout
+    bound = (records <= 2) ? 25 : (records == 3) ? 12 : 0;
+    lowest = 50;
+    lowest_at = 0;
+    judged = 0;
+    for (int first = 0; first + 50 <= rate_sent.size(); first++) begin
+      bit waiting;
+      waiting = 1;
+      count = 0;
+      for (int cycle = first; cycle < first + 50; cycle++) begin
+        count += rate_sent[cycle];
+        waiting &= rate_waiting[cycle];
+      end
+      if (!waiting) continue;
+      judged++;
+      if (count < lowest) begin
+        lowest = count;
+        lowest_at = first;
+      end
+    end
+    quiet_run = 0;
+    longest_quiet = 0;
+    foreach (rate_sent[cycle]) begin
+      quiet_run = rate_sent[cycle] ? 0 : quiet_run + 1;
+      if (quiet_run > longest_quiet) longest_quiet = quiet_run;
+    end
+    if (judged < 300) fail($sformatf("bench: records waited throughout only %0d of the 50-cycle windows", judged));
+    if (records < 4 && lowest < bound)
+      fail($sformatf("%0d records sent in clk_sys cycles %0d to %0d of the watch, during the burst on lanes %s with records waiting, at least %0d expected at RECORDS_PER_CYCLE %0d",
+                     lowest, lowest_at, lowest_at + 49, named, bound, records));
+    if (records < 4)
+      note($sformatf("stream: checked read-out during a 700-cycle burst on lanes %s, at least %0d of every 50 cycles sent (lowest %0d, longest gap %0d cycles)",
+                     named, bound, lowest, longest_quiet));
+    else
+      note($sformatf("stream: read-out rate during the burst not asked at RECORDS_PER_CYCLE 4 (lowest %0d of 50, longest gap %0d cycles)",
+                     lowest, longest_quiet));
+  endtask
+
   // STREAM
   task test_stream();
     bit [31:0] value;
     longint    backlog;
+    int        records;
     for (int p = 0; p < LANES; p++) set_source(p, 5, 1);
     bring_up();
     set_packet(4);
@@ -1384,6 +1652,12 @@ class ripple_lm_bench;
     drain(20000.0);
     continuity_on = 0;
     if (continuity_checked < 100) fail($sformatf("backlog of only %0d cycles", continuity_checked));
+
+    // read-out while the log is written
+    part = "readout_rate";
+    measure_records_per_cycle(records);
+    readout_during_writes(records);
+    part = "";
 
     reg_read(REG_LOG_WRITTEN, value);
     if (value != received_since_sys) fail($sformatf("LOG_WRITTEN %0d, %0d records came", value, received_since_sys));
@@ -1733,8 +2007,8 @@ class ripple_lm_bench;
     longint           slip_from [LANES];
     int               first_position [LANES];
     int               threshold [LANES];       // before the write
+    bit [31:0]        old_map;
     expected_record_t owed      [LANES][$];
-    record_t          got       [$];
     bit [7:0]         moved;
     bit [7:0]         touched;
     bit [7:0]         watch;
@@ -1755,6 +2029,7 @@ class ripple_lm_bench;
     touched = 0;
     watch = 0;
     read_after = 0;
+    old_map = lane_map_model;
     for (int l = 0; l < LANES; l++) begin
       threshold[l] = check_threshold(check_model[l]);
       old_source[l] = source_of(l);
@@ -1848,7 +2123,7 @@ class ripple_lm_bench;
     foreach (slips[p]) slips[p] = 0;
     for (int l = 0; l < LANES; l++)
       if (planted[l]) begin
-        route = slip_route(compare_word, first_word, !check_write);
+        route = slip_route(compare_word, first_word, !check_write, slip_owner(old_map, l));
         if (route != SLIP_NO_COMPARE)
           owed[l].push_back(make_record(kind_at(threshold[l], 2), compare_word, first_position[l], 2));
         if (route == SLIP_SENT) begin
@@ -1899,41 +2174,47 @@ class ripple_lm_bench;
     watched = 0;
 
     // COMPARISON
-    // Lanes left in place first, then the moved ones, each merged by timestamp.
+    // Lanes left in place first, then the moved ones.
     for (int pass = 0; pass < 2; pass++)
       for (int l = 0; l < LANES; l++) begin
-        string problems[$];
-        string seen;
-        int    next;
         if (!watch[l] || moved[l] != pass) continue;
-        got.delete();
-        foreach (watched_records[i]) if (watched_records[i].lane == l) got.push_back(watched_records[i]);
-        next = 0;
-        foreach (got[i]) begin
-          seen = $sformatf("%s ts %0d pos %0d count %0d", kind_name(got[i].kind), got[i].timestamp, got[i].position,
-                           got[i].count);
-          while (next < owed[l].size() && owed[l][next].timestamp < got[i].timestamp) begin
-            problems.push_back($sformatf("wrote no %s", owed_text(owed[l][next])));
-            next++;
-          end
-          if (next < owed[l].size() && owed[l][next].timestamp == got[i].timestamp) begin
-            if (seen != owed_text(owed[l][next]))
-              problems.push_back($sformatf("wrote %s, expected %s%s", seen, owed_text(owed[l][next]),
-                                 (got[i].timestamp == marker) ? ", so its source is not at the offset that the slips give" : ""));
-            next++;
-          end else begin
-            problems.push_back($sformatf("wrote %s, not expected", seen));
-          end
-        end
-        while (next < owed[l].size()) begin
-          problems.push_back($sformatf("wrote no %s", owed_text(owed[l][next])));
-          next++;
-        end
-        foreach (problems[i]) if (i < 4) fail($sformatf("%s: lane %0d %s", where, l, problems[i]));
-        foreach (got[i]) if (got[i].kind == KIND_LOCK) lock_time[l] = longint'(got[i].timestamp);
+        match_watched(where, l, owed[l], marker);
         tracker[l].relocked(source_key[new_source[l]]);
       end
   endtask
+
+  // The watched records of lane l against those it owes, merged by timestamp.
+  function void match_watched(string where, int l, expected_record_t owed[$], longint marker);
+    record_t got [$];
+    string   problems[$];
+    string   seen;
+    int      next;
+    foreach (watched_records[i]) if (watched_records[i].lane == l) got.push_back(watched_records[i]);
+    next = 0;
+    foreach (got[i]) begin
+      seen = $sformatf("%s ts %0d pos %0d count %0d", kind_name(got[i].kind), got[i].timestamp, got[i].position,
+                       got[i].count);
+      while (next < owed.size() && owed[next].timestamp < got[i].timestamp) begin
+        problems.push_back($sformatf("wrote no %s", owed_text(owed[next])));
+        next++;
+      end
+      if (next < owed.size() && owed[next].timestamp == got[i].timestamp) begin
+        if (seen != owed_text(owed[next]))
+          problems.push_back($sformatf("wrote %s, expected %s%s", seen, owed_text(owed[next]),
+                             (got[i].timestamp == marker) ? ", so its source is not at the offset that the slips give" : ""));
+        next++;
+      end else begin
+        problems.push_back($sformatf("wrote %s, not expected", seen));
+      end
+    end
+    while (next < owed.size()) begin
+      problems.push_back($sformatf("wrote no %s", owed_text(owed[next])));
+      next++;
+    end
+    foreach (problems[i]) if (i < 4) fail($sformatf("%s: lane %0d %s", where, l, problems[i]));
+    if (problems.size() > 4) fail($sformatf("%s: lane %0d %0d more records wrong or missing", where, l, problems.size() - 4));
+    foreach (got[i]) if (got[i].kind == KIND_LOCK) lock_time[l] = longint'(got[i].timestamp);
+  endfunction
 
   // The reference lane 5 moves between sources 5 and 7 on every map write.
   task map_trial(input string name, input int sources [LANES], input bit [7:0] planted, input int target,
@@ -2194,9 +2475,95 @@ class ripple_lm_bench;
     reg_read(REG_LOST_RECORDS, value);
     if (value < lost_allowed || value > lost_allowed + discarded)
       fail($sformatf("LOST_RECORDS %0d after the sys reset", value));
-    finish_checks(0);
     note($sformatf("resets: checked a sys reset with %0d records in the log, none may come back, %0d records went in reset windows",
                    made_stale, discarded));
+
+    // rx_data sampled in reset
+    part = "reset_data";
+    reset_data_trials();
+    part = "";
+    finish_checks(0);
+  endtask
+
+  // RX DATA IN RESET
+  // rst_rx_n rises 50 to 250 ps after a rising edge of clk_rx, so the domain is in reset at the next two
+  // rising edges (pin cycles c1 and c2) and the first word that a lane may deliver is that of c1 + 2.
+  // Each trial resets the rx domain for 20 ns with clean PRBS31 on every lane, with random data in word
+  // c1, or with random data in every word from the assertion to c2. Every lane must lock on its first
+  // attempt at offset 0, on a word after c1 + 2, with the lock timestamp of the clean trial.
+  task reset_data_trial(input int corrupt, output longint lock_at [LANES], output longint delay [LANES]);
+    longint edge_ps;
+    longint sys_ps;
+    longint release_ps;
+    longint phase_ps;
+    longint first_cycle;
+    int     period_ps;
+    int     steps;
+
+    random_errors(0);
+    drain(5000.0);
+    period_ps = int'(period_ns * 1000.0);
+
+    // A level set at a clk_sys edge reaches the pin 1 ps later.
+    @(vif.clk_sys);
+    sys_ps = ps_now();
+    edge_ps = longint'(rx_edge_ns * 1000.0);
+    steps = 41;
+    do begin
+      release_ps = sys_ps + 500 * steps + 1;
+      phase_ps = floor_mod(release_ps - edge_ps, period_ps);
+      steps++;
+    end while (phase_ps < 50 || phase_ps > 250);
+    first_cycle = rx_cycle + floor_div(release_ps - edge_ps, period_ps) + 1;
+    reset_assert(3'b001);
+    for (int p = 0; p < LANES; p++)
+      if (corrupt == 1) schedule_span(p, WORD_BITS * first_cycle, WORD_BITS * (first_cycle + 1), 1'b1);
+      else if (corrupt == 2) schedule_span(p, WORD_BITS * (rx_cycle + 2), WORD_BITS * (first_cycle + 2), 1'b1);
+    while (ps_now() < release_ps - 1) @(vif.clk_sys);
+    reset_release(3'b001);
+
+    wait_locks(8'hFF, 3000.0, "after the rx reset");
+    probe_keys(8'hFF);
+    for (int l = 0; l < LANES; l++) begin
+      lock_at[l] = lock_time[l];
+      delay[l] = key_delay(tracker[l].key) + first_cycle;
+      if (key_offset(tracker[l].key) != 0)
+        fail($sformatf("lane %0d locked at bit offset %0d after an rx reset with %s", l, key_offset(tracker[l].key),
+                       reset_data_name(corrupt)));
+      else if (lock_time[l] - key_delay(tracker[l].key) < first_cycle + 3)
+        fail($sformatf("lane %0d locked on the word of pin cycle c1 + %0d after an rx reset with %s, so it used a word sampled in reset",
+                       l, lock_time[l] - key_delay(tracker[l].key) - first_cycle, reset_data_name(corrupt)));
+    end
+  endtask
+
+  // Inside a cast the simulator gave $realtime in whole ns, so the time goes into a real first.
+  function longint ps_now();
+    realtime now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function string reset_data_name(int corrupt);
+    return (corrupt == 0) ? "clean data" : (corrupt == 1) ? "random data in word c1" : "random data in every word in reset";
+  endfunction
+
+  task reset_data_trials();
+    longint lock_clean  [LANES];
+    longint delay_clean [LANES];
+    longint lock_at     [LANES];
+    longint delay       [LANES];
+
+    set_source(7, 5, 0);
+    reset_data_trial(0, lock_clean, delay_clean);
+    for (int corrupt = 1; corrupt <= 2; corrupt++) begin
+      reset_data_trial(corrupt, lock_at, delay);
+      for (int l = 0; l < LANES; l++)
+        if (lock_at[l] != lock_clean[l] || delay[l] != delay_clean[l])
+          fail($sformatf("lane %0d lock record ts %0d and word c1 at ts %0d after an rx reset with %s, against %0d and %0d with clean data",
+                         l, lock_at[l], delay[l], reset_data_name(corrupt), lock_clean[l], delay_clean[l]));
+    end
+    note($sformatf("resets: checked every lane locks at offset 0 with lock timestamp %0d after an rx reset released just after a clk_rx edge, with clean data, random data in the first word in reset, and random data in every word in reset",
+                   lock_clean[0]));
   endtask
 
   // MINIMUM RESETS
