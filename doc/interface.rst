@@ -396,9 +396,9 @@ a write). The chip's two copies therefore answer to hop counts 0 and 1.
 
 A node takes one request at a time. Between taking a request and sending its response it forwards nothing,
 and beats that arrive then are dropped and set RING_STATUS.OVERRUN. The controller must therefore wait for
-each response before sending the next frame. The first beat of the response to a ring-domain register is
-sampled by the next node at most 4 clk_ring edges after the edge that sampled the request's last beat, and
-that of an rx or sys register at most 16 edges after it. An address that matches no register, and any
+each response before sending the next frame. The first beat of a response is sampled at most 4 clk_ring
+edges after the edge at which the node sampled the request's last beat for a ring-domain register, and at
+most 16 edges after it for a register of the rx or sys domain. An address that matches no register, and any
 access to a domain whose reset is asserted as seen by the ring node, returns bit 2 (error) with data 0, and
 a write then has no effect. An access whose domain is reset after it was taken and before its response is
 still answered within those 16 edges, and a write answered with the error bit then had no effect. The ring

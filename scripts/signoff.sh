@@ -38,8 +38,24 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
 }
 
+# The same test on a run started in the background.
+signoff_wait() {
+  local pid=$1
+  local log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
+}
+
 # SIGN-OFF
-# SIGNOFF_ARGS passes options such as --record or --release to the run.
+# SIGNOFF_ARGS passes options such as --record or --release to the runs. The
+# grade's run starts first, in the background, and the checks of the 1.107 GHz
+# block run beside it.
+signoff run signoff/ripple_lm_56g.toml ${SIGNOFF_ARGS:-} --out build/signoff/ripple_lm_56g \
+  > "$logs/g56_signoff.signoff" 2>&1 &
+grade_signoff=$!
+
 step signoff signoff_step signoff/ripple_lm.toml "$logs/signoff.signoff" ${SIGNOFF_ARGS:-} \
   --out build/signoff/ripple_lm
 grep '^SIGNOFF ' "$logs/signoff.signoff" | sed 's/^/        /'
@@ -65,8 +81,7 @@ step notch_table make stage-notch-table
 # The grade's own build, judged by its configuration. The RTL checks run
 # again at its clk_rx period, and the layout checks on its trim database.
 grade="make --no-print-directory GRADE=56g"
-step g56_signoff signoff_step signoff/ripple_lm_56g.toml "$logs/g56_signoff.signoff" ${SIGNOFF_ARGS:-} \
-  --out build/signoff/ripple_lm_56g
+step g56_signoff signoff_wait "$grade_signoff" "$logs/g56_signoff.signoff"
 grep '^SIGNOFF ' "$logs/g56_signoff.signoff" | sed 's/^/        /'
 
 step g56_rx_capture $grade rtl-unit

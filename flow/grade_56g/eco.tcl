@@ -157,9 +157,22 @@ proc ::phy_sinks {inst} {
 # Resizing on the routed database crashes in the global router's callbacks
 # (swapMaster), and insert_buffer refuses the parasitics once the netlist has
 # changed, so every edit is a plain database edit.
+# A net's routed wire names the instance terminals it reaches, so the wire
+# of every net that an edit touches is dropped first. A wire left on a
+# removed buffer's input net crashed the next session's SPEF writer. The
+# last session of the round routes every signal net again in any case.
+proc ::phy_drop_wire {net} {
+  if {$net eq "NULL"} return
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 proc ::phy_insert_buffer {iterm master_name name} {
   set block [ord::get_db_block]
   set input [$iterm getNet]
+  phy_drop_wire $input
   set output [odb::dbNet_create $block ${name}_net]
   lassign [[$iterm getInst] getLocation] x y
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -176,6 +189,8 @@ proc ::phy_swap_master {inst master_name} {
   set name [$inst getName]
   set input [[$inst findITerm A] getNet]
   set output [[$inst getFirstOutput] getNet]
+  phy_drop_wire $input
+  phy_drop_wire $output
   lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -189,6 +204,8 @@ proc ::phy_remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst getFirstOutput] getNet]
   set loads [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  phy_drop_wire $input
+  phy_drop_wire $output
   odb::dbInst_destroy $inst
   foreach load $loads {
     $load disconnect
