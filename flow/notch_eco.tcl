@@ -15,7 +15,7 @@ foreach corner $timing_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db [file join $::build final $::design.odb]
+read_db [file join $::build input_trim $::design.odb]
 set ::clock_tree_built 1
 read_sdc $::sdc(func)
 
@@ -208,6 +208,72 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# SUPPLY VIAS
+# Where a strap ends within a crossing, the grid can leave a via array in a
+# sliver of the overlap whose cuts reach past one of the two metals. Such an
+# array is taken out, and the strap keeps its other vias.
+proc via_cuts {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  set extent [$via getBBox]
+  set x [expr {[$box xMin] - [$extent xMin]}]
+  set y [expr {[$box yMin] - [$extent yMin]}]
+  set cuts {}
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+    lappend cuts [list $layer [expr {[$shape xMin] + $x}] [expr {[$shape yMin] + $y}] \
+                    [expr {[$shape xMax] + $x}] [expr {[$shape yMax] + $y}]]
+  }
+  return $cuts
+}
+
+proc covered {metal_boxes x0 y0 x1 y1} {
+  foreach metal $metal_boxes {
+    lassign $metal mx0 my0 mx1 my1
+    if {$x0 >= $mx0 && $y0 >= $my0 && $x1 <= $mx1 && $y1 <= $my1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set loose_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set metal [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      dict lappend metal [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set loose 0
+      foreach cut [via_cuts $box] {
+        lassign $cut layer x0 y0 x1 y1
+        if {[lsearch {V5 V6 V7 V8} [$layer getName]] < 0} continue
+        foreach side [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+          set boxes [expr {[dict exists $metal [$side getName]] ? [dict get $metal [$side getName]] : {}}]
+          if {![covered $boxes $x0 $y0 $x1 $y1]} {
+            set loose 1
+          }
+        }
+      }
+      if {!$loose} continue
+      set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      report_line $net_name "via [[lindex [lindex [via_cuts $box] 0] 0] getName]" removed $old {}
+      odb::dbSBox_destroy $box
+      incr loose_vias
+    }
+  }
+}
+puts "Notch loose supply vias removed $loose_vias"
 
 set handle [open [file join $stage_dir notch_cuts.rpt] w]
 puts $handle [format "%-4s %-34s %-8s %s" net "layer or via" action "box before -> after (um)"]

@@ -7,9 +7,9 @@ odb = "build/ripple_lm/notch_eco/ripple_lm.odb"
 gds = "build/ripple_lm/notch_eco/ripple_lm.gds"
 
 # The notch ECO cuts supply wiring and supply pins back from the notch edges
-# on release 1.0's final database, and changes nothing else.
+# on the input trim's database, and changes nothing else.
 [frozen]
-start = "build/ripple_lm/final/ripple_lm.odb"
+start = "build/ripple_lm/input_trim/ripple_lm.odb"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["VDD", "VSS"]
