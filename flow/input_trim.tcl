@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
+set trim_scope inputs
+grade_settings input_trim
 set_thread_count $::threads
 suppress_message STA 1212
 
@@ -51,7 +53,8 @@ proc faster_master {name} {
 }
 
 proc short_paths {margin} {
-  find_timing_paths -from [all_inputs] -path_delay max -scenes SS -sort_by_slack \
+  set from [expr {$::trim_scope eq "inputs" ? [list -from [all_inputs]] : {}}]
+  find_timing_paths {*}$from -path_delay max -scenes SS -sort_by_slack \
     -group_path_count 500 -endpoint_path_count 1 -slack_max $margin
 }
 
@@ -84,7 +87,7 @@ foreach swap $swaps {
 }
 set paths [short_paths 1e6]
 if {[llength $paths]} {
-  puts [format "Input trim, least setup from an input at SS: %.2f ps" [expr {[[lindex $paths 0] slack] * 1e12}]]
+  puts [format "Input trim, least setup at SS in its scope: %.2f ps" [expr {[[lindex $paths 0] slack] * 1e12}]]
 }
 set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "Input trim, worst setup %.2f ps and hold %.2f ps in capture" [expr {[sta::worst_slack_cmd max] * 1e12}] $worst_hold]

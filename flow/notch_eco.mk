@@ -2,7 +2,7 @@
 # Cells on the paths that the reset pins drive straight from the port in
 # shift and capture are made faster where such a path is short of the
 # asynchronous inputs' bound, on the final database with every footprint and
-# wire kept.
+# wire kept. The grade runs it after its PHY window trim, on every path.
 INPUT_TRIM_DB   := $(BUILD)/input_trim/$(DESIGN).odb
 INPUT_TRIM_FROM ?= final
 
@@ -10,7 +10,7 @@ INPUT_TRIM_FROM ?= final
 
 input-trim: $(INPUT_TRIM_DB)
 
-$(eval $(call inputs,$(INPUT_TRIM_DB),$(BUILD)/$(INPUT_TRIM_FROM)/$(DESIGN).odb $(SDC) flow/setup.tcl flow/input_trim.tcl))
+$(eval $(call inputs,$(INPUT_TRIM_DB),$(BUILD)/$(INPUT_TRIM_FROM)/$(DESIGN).odb $(SDC) flow/setup.tcl flow/input_trim.tcl $(call grade_file,input_trim)))
 $(INPUT_TRIM_DB).inputs: $(BUILD)/$(INPUT_TRIM_FROM)/$(DESIGN).odb
 $(INPUT_TRIM_DB): export INPUT_TRIM_FROM := $(INPUT_TRIM_FROM)
 $(INPUT_TRIM_DB): $(INPUT_TRIM_DB).inputs
