@@ -52,10 +52,17 @@ proc faster_master {name} {
   return ""
 }
 
+# The PHY capture paths are left out, because their delay cells share each
+# flop's window between setup and hold, and a faster cell there costs hold.
 proc short_paths {margin} {
   set from [expr {$::trim_scope eq "inputs" ? [list -from [all_inputs]] : {}}]
-  find_timing_paths {*}$from -path_delay max -scenes SS -sort_by_slack \
-    -group_path_count 500 -endpoint_path_count 1 -slack_max $margin
+  set paths {}
+  foreach path [find_timing_paths {*}$from -path_delay max -scenes SS -sort_by_slack \
+                  -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    if {[string match rx_data_* [get_full_name [get_property $path startpoint]]]} continue
+    lappend paths $path
+  }
+  return $paths
 }
 
 # Each round takes every cell on the worst short path one flavour faster.
