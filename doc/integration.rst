@@ -2,9 +2,10 @@ RIPPLE-LM integration notes
 ===========================
 
 RIPPLE-LM is a flat hard block with an L outline. The chip places two copies, one for each eight-lane PHY
-port, and the north-east notch of the L holds the PLL. The die is 168.75 x 162.54 um with the notch at
-x 109.674 to 168.75 and y 97.47 to 162.54 um, scaled from a first cut of 160 x 154 um so that the
-starting utilization over the L was 53%. The DEF and the GDS state the L, and the LEF its bounding box.
+port, and the north-east notch of the L holds the PLL. In release 1.3 the die is 168.75 x 162.27 um with
+the notch at x 109.674 to 168.75 and y 97.47 to 162.27 um, scaled from a first cut of 160 x 154 um so that
+the starting utilization over the L was 53%. The 56G grade keeps the die of releases 1.0 to 1.2, 168.75 x
+162.54 um, with the same notch corner. The DEF and the GDS state the L, and the LEF its bounding box.
 
 No cell of the block stands within 4 um of the notch edges, and no pin stands on the notch edges or on the
 north edge. Signals use M1 to M7.
@@ -183,13 +184,12 @@ cycle, and the rise and fall along the clock path of the worst setup endpoint, u
 
 .. include:: generated/clock_phases.rst
 
-The buffers of the trees fall more slowly than they rise, so the fall edge reaches the rx leaves 19.9 ps
-after the rise at SS (a 52.2% high phase) and 6.4 ps after it at FF. The clk_sys tree is the same at SS
-(32.3 ps, 53.2%). Along the path above the gap grows from about 2 ps after the OCC gate to 20 ps at the
+The buffers of the trees fall more slowly than they rise, so the fall edge reaches the rx leaves 19.5 ps
+after the rise at SS (a 52.2% high phase) and 6.9 ps after it at FF. The clk_sys tree is the same at SS
+(31.6 ps, 53.2%). Along the path above the gap grows from about 1 ps after the OCC gate to 21 ps at the
 register, a little at every stage. A full-clock report of that path seems to show about 60 ps between the
 fall and the rise, but that compares the late fall of the launch with the early rise of the capture, so
-it holds the 5% derates of both as well. The numbers here are measurements only, and the tree is as it
-was in release 1.0.
+it holds the 5% derates of both as well. The numbers here are measurements only.
 
 Test
 ----
@@ -329,7 +329,8 @@ at SS.
 Notch
 ~~~~~
 
-The final die is 168.75 x 162.54 um with the notch at x 109.674 to 168.75 and y 97.47 to 162.54 um. The DEF
+The final die of release 1.3 is 168.75 x 162.27 um with the notch at x 109.674 to 168.75 and y 97.47 to
+162.27 um (162.54 um in the 56G grade and releases 1.0 to 1.2). The DEF
 states the L as its DIEAREA polygon, and the GDS carries the same polygon on the outline layer (235/0), so
 both give the true outline. The LEF can state only the bounding rectangle, and it obstructs the notch on
 every layer, because the kit's technology LEF has no overlap layer.
@@ -350,8 +351,7 @@ The nearest shapes of each kind and the signal wiring inside the strip are:
 
 The requirements keep cells and pins out of the strip but not signal wiring, the kit's deck passes it, and
 the chip plan states no spacing from the PLL's own wiring, so the signal wires stay where the router put
-them. Most of their length is M2 and M3 running along the horizontal notch edge. One clk_rx leaf net crosses
-the strip on M6 for 0.5 um, 3.8 um from the edge. If the PLL needs a wiring keep-out as well, it must be
+them. The table above gives their length on each layer. If the PLL needs a wiring keep-out as well, it must be
 given as a routing blockage before the block is routed again.
 
 ``make check-views`` fails on a pin shape of any net or a supply shape of any layer that lies closer than

@@ -74,10 +74,22 @@ for {set round 1} {$round <= 8} {incr round} {
   set path [lindex $paths 0]
   puts [format "Input trim round %d: worst %.2f ps, %s to %s" $round [expr {[$path slack] * 1e12}] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  # With propagated clocks the path holds the launch clock's tree as well,
+  # whose cells must keep their flavour, so only the cells after the
+  # startpoint's own are taken.
   set changed 0
+  set data 0
+  set start [get_property $path startpoint]
+  set launch [expr {[$start is_top_level_port] ? "" : [[sta::sta_to_db_pin $start] getInst]}]
   foreach pin [[$path path] pins] {
+    if {[get_full_name $pin] eq [get_full_name $start]} {
+      set data 1
+      continue
+    }
+    if {!$data} continue
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst eq $launch} continue
     set master [[$inst getMaster] getName]
     set faster [faster_master $master]
     if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue

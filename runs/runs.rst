@@ -321,3 +321,55 @@ views with a 10% derate, so every slack here is an estimate.
      - every database equals route-r13's (release 1.x) or g56-r6's (grade); SIGNOFF PASS with --release in
        all three configurations, 43 of 43 steps, 4 h 55 min, 25.4 GB peak
      - :doc:`16_clean_signoff`
+   * - route-r16
+     - 312a48b
+     - 1.107 GHz block from the repaired RTL, from an empty build/, to the notch ECO; recording sign-off
+     - -21.1 (shift and capture, SS, rst_sys_n into the log RAMs)
+     - -0.35
+     - +1.9 (func, TT)
+     - 0
+     - 7 (V7.AUX.1)
+     - 27,383 um2 die, one row lower
+     - :doc:`17_rtl_repairs`
+   * - route-r16
+     - 593ce35
+     - input trim stage (14 cells faster) and the notch ECO's supply via cleanup (2 arrays) on route-r16's
+       final database
+     - +23.2 (func, sign-off)
+     - 0
+     - +1.9 (func, TT), +2.6 (shift, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS with --record (30 checks) and with --release (31 checks); the own checks run pass
+     - :doc:`17_rtl_repairs`
+   * - g56-r7
+     - 312a48b
+     - 56G grade from the repaired RTL, from an empty build/, beside route-r16
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ECO stage crashed in the shift session's SPEF writer, on the terminal of a PHY buffer that the
+       capture session had removed
+     - :doc:`17_rtl_repairs`
+   * - g56-r7
+     - 5e5da01
+     - ECO stage again with the PHY edits dropping the wires they touch, final and PHY trim
+     - -54.66 (func, SS, record merge)
+     - -0.09
+     - +1.16 (func, final stage)
+     - 0
+     - -
+     - PHY window +3.17 / +3.63 ps after the trim
+     - :doc:`17_rtl_repairs`
+   * - g56-r7
+     - 593ce35
+     - input trim stage on every short path in capture (48 cells faster)
+     - +9.7 (func, SS, sign-off)
+     - 0
+     - -1.5 (shift, FF, sign-off)
+     - 0
+     - 0
+     - SIGNOFF FAIL with --record: shift hold at FF (2 endpoints) and slew at 5 record merge pins; clk_rx insertion 325.2 ps at SS fails the clock check, since the trim also sped up launch clock cells
+     - :doc:`17_rtl_repairs`

@@ -6,17 +6,177 @@ lanes, puts them in logical order and checks 384 bits every cycle against self-s
 PRBS31 references. Errors are counted per lane and logged as 64-bit records in a 1,024-record log that is
 read out over AXI4-Stream. Configuration goes over a byte-wide register ring. The block is one flat level,
 `ripple_lm`, in ASAP7 at 1.107 GHz (clk_rx), with clk_sys at 1.0 GHz, clk_ring at 200 MHz and clk_scan at
-100 MHz, in the modes func, shift and capture. Release 2.0, the 56G grade, is the same block for 56.25 Gb/s
-lanes, with clk_rx at 1.172 GHz (853 ps), laid out anew in the same outline and pins.
+100 MHz, in the modes func, shift and capture. The 56G grade is the same block for 56.25 Gb/s lanes, with
+clk_rx at 1.172 GHz (853 ps), laid out in the same outline and pins.
 
-![56G grade layout, trim stage database of run g56-r6](runs/g56_r6_layout.png)
+![1.107 GHz layout, notch ECO database of run route-r16](runs/route_r16_layout.png)
 
-The picture is the 56G grade's layout, the last database of run g56-r6 (its PHY window trim stage): the L
-outline with the PLL's notch and its keep-out (hatched), the twelve RAMs in grey, the cells coloured by
-unit, and the clk_rx, clk_sys and ring/scan clock trees drawn over them. Release 1.2's layout is
-runs/slip_r2_layout.png.
+The picture is the 1.107 GHz block's layout, the signed-off database of run route-r16 (its notch ECO
+stage): the L outline with the PLL's notch and its keep-out (hatched), the twelve RAMs in grey, the cells
+coloured by unit, and the clk_rx, clk_sys and ring/scan clock trees drawn over them. The 56G grade's
+layout of run g56-r7 is runs/g56_r7_layout.png.
 
-## Release 2.0 (56G grade), signed off in runs g56-r6 and route-r15
+## Release 1.3 and release 2.1
+
+Release 1.3 (1.107 GHz) and release 2.1 (the 56G grade) repair four faults of the RTL that releases 1.2
+and 2.0 were built from, and lay out both configurations anew from the repaired RTL
+([runs/17_rtl_repairs.rst](runs/17_rtl_repairs.rst)):
+
+- Two logical lanes on one physical lane knocked each other out of lock for ever, because each one's slip
+  moved the other's words. A physical lane now takes the slips of the lowest logical lane that LANE_MAP
+  routes it to.
+- Read-out stopped for a whole burst of records at RECORDS_PER_CYCLE 2 and 3, although the read bank was
+  not written. It now waits only when the next record's bank is written in the cycle.
+- SNAPSHOT with CLEAR lost the compare of the write's cycle. The cleared counters now start with it.
+- The words formed in the first two cycles out of an rx reset, which hold half-words sampled in reset,
+  reached the check units. The deskew now starts counting and delivering two cycles later.
+
+The interface specification states the repaired rules, and rules left unstated before: the read-out rate
+while the log is written, RECORDS_PER_CYCLE as built (2), leaving test mode, TIME_SNAP, CHECK writes,
+read-only registers, packets after a PACKET write, LOG_LEVEL against LOG_WRITTEN, the ring's timing and
+fragments, and accesses cut by a reset. Each repair has a test in the top-level bench that fails on the
+old RTL and passes on the new one, at RECORDS_PER_CYCLE 2, 3 and 4.
+
+rtl/, model/ and tb/ now hold release 1.2's slip change, so both configurations build from rtl/ itself.
+The notch ECO stays in the 1.107 GHz flow, as the metal-only stage that cuts the supply wiring back from
+the notch, now on the database of the new input trim stage, and the grade's grid stops at the notch strip by itself. The slip ECO is
+no longer needed: its stage, patches, configuration and checks stay in the tree, outside the build and CI,
+and run at commit 9c843d1.
+
+- Run route-r16 laid out the 1.107 GHz block from an empty build/ folder. Its first recording sign-off
+  failed test-mode setup from rst_sys_n into the log RAMs (-21.1 ps at SS) and 7 DRC cuts of a grid via
+  sliver, so the flow gained an input trim stage before the notch ECO, and the notch ECO takes out supply
+  vias whose cuts reach past their metal. `signoff run signoff/ripple_lm.toml --record` then gave SIGNOFF
+  PASS (30 checks), and `--release` gave SIGNOFF PASS (31 checks, nothing pending). Release 1.3 is signed off.
+- Run g56-r7 laid out the grade beside it. Its ECO stage crashed once in the SPEF writer on a removed PHY
+  buffer's terminal, so the PHY window edits now drop the wires of the nets they touch. Its final stage
+  then read -54.66 ps of setup in the record merge after the shift session's hold buffers, and the grade
+  runs the input trim stage after its PHY window trim on every short path in capture (48 cells made faster,
+  the rst_sys_n paths at 850 ps among them). `signoff run signoff/ripple_lm_56g.toml --record` then gave **SIGNOFF FAIL**: shift hold at FF is -1.5 ps at 2 endpoints, and 5 pins of the record merge have 354 to 382 ps of slew against 320 ps. The grade's clock check fails too: clk_rx insertion at SS fell to 325.2 ps, because the input trim took the launch clock's tree cells of the record merge paths faster along with the data path. Release 2.1 is not signed off. The input trim now leaves the clock tree and the launching register alone, and ran again on g56-r7's trim database at the end of this session, without a sign-off run after it.
+- The own checks of both configurations ran on those databases: on route-r16 the RTL checks, scan shift on the final netlist, the OCC check on the netlist with SDF, floorplan, clocks, cells, power sources and views passed, and the routed floorplan check and the notch table check were still running at the landing, and of the grade's, the RTL checks at 853 ps, scan shift, the OCC gate check, cells and power sources passed on the first input trim database, the clock check failed, and the views, notch table, pin comparison and floorplan checks were stopped when that database was rebuilt. `make signoff` as one command was not run end to end in this session: the stages ran by their make targets, and sign-off and the own checks by the same commands that it runs, several at a time, with the logs kept outside the repository.
+- CI (`.ci/run`, which calls `make ci`) now places both configurations side by side. It was not run in full before this landing. Its new parts ran one by one on this machine: the grade's bench sign-off, the size and early sign-off runs of the 1.107 GHz placement, and the RTL checks at both clk_rx periods, all passing.
+
+## Targets and results
+
+Release 1.3's figures are from run route-r16 at commit 593ce35, from `signoff run signoff/ripple_lm.toml`
+with `--record` and with `--release`, and the own checks on its notch ECO database. Release 2.1's are from
+run g56-r7, from `signoff run signoff/ripple_lm_56g.toml` and the own checks on its input trim database.
+The grade's specification differs in clk_rx (853 ps), the PHY window and the crossings' bound; every other
+target is the same. Slack rests on typical-only RAM views with a 10% derate and is an estimate.
+
+| target | specification | release 1.3 (route-r16) | release 2.1, 56G grade (g56-r7) | state (1.3 / 2.1) |
+|---|---|---|---|---|
+| compared bits per clk_rx cycle | 384 | 384 (bench workload) | 384 (bench at 853 ps) | met / met |
+| size | about 50,000 cells | 50,062 logic cells (54,878 with buffers and ties) | the same netlist | met / met |
+| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the bench passes at 3 and 4 (`make bench-records`, 24 of 24 runs) | the bench passes at 3 and 4 at 853 ps (`make 56g-bench-records`) | met / met |
+| die area | at most 27,440 um2 (goal) | 27,383 um2 (168.75 x 162.27 um, L-shaped), one row lower than release 1.2's | 27,429 um2 (168.75 x 162.54 um), release 1.2's die | met / met |
+| setup, func and capture, SS / TT / FF | slack >= 0 | +23.2 / +93.6 / +126.2 ps | +9.7 / +73.3 / +106.7 ps | met / met |
+| hold, func and capture, SS / TT / FF | slack >= 0 | +3.2 / +1.9 / +2.9 ps (PHY capture flop of rx_data_7[12]) | +10.3 / +9.4 / +4.0 ps | met, thin / met |
+| setup and hold, shift | slack >= 0 | setup +99.9 ps, hold +7.5 / +5.3 / +2.6 ps (SS / TT / FF) | setup +36.7 ps, hold +9.6 / +1.7 / **-1.5** ps (SS / TT / FF), 2 endpoints | met / **not met** |
+| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | 25.6 ps and 8 ps; sdc check passes | met / met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 360.4 and 349.3 ps at SS, extracted, in func and capture (+10.4 and -0.7 ps from 350) (`make signoff` step clocks) | clk_rx **325.2** ps and clk_sys 344.9 ps at SS; the input trim made launch-side tree cells faster (`make 56g-stage-check-clocks` fails) | met / **not met** |
+| skew per domain | 80 ps | at most 49.9 ps in every mode and corner, extracted | at most 73.2 ps | met / met |
+| starting utilization over the L | 53% | 53.05% (`make check-floorplan`) | the same placement as before the trims (`make 56g-check-floorplan`) | met / met |
+| region density at placement | at most 65% | 60.3% (deskew columns) | passes (`make 56g-check-floorplan`) | met / met |
+| SLVT share | at most 28% of cells | 3.66% (`make stage-check-cells`) | 4.45% | met / met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | views check passes on the notch ECO database (`make check-views`) | views check passes on the input trim database (`make 56g-stage-check-views`) | met / not run |
+| static IR drop | 3% per rail at SS | 2.19% VSS (13.8 mV), 2.05% VDD | 2.27% VSS (14.3 mV), 2.16% VDD | met / met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); notch ECO netlist with SDF at SS and FF: passes | RTL at 853 ps passes (676 triggers); input trim netlist with SDF at SS and FF passes | met / met |
+| reset four-state check | no unknown control output | passes (`tests/reset_x`) | passes at 853 ps | met / met |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | 99.5% of lines, 99.1% of branches | met / met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | 29 of 30, 20 of 20 | met / met |
+| scan chains | 16, none crossing a domain | 16; Icarus on the kit's models shifts every chain of the final netlist (`make scan-shift-final`) | 16, every chain shifts on the input trim netlist of its first pass (`make 56g-stage-scan-shift`) | met / met |
+| DRC, LVS | clean | 0 DRC violations, LVS passes | 0 DRC violations, LVS passes | met / met |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | passes | met / met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | not run on g56-r7 | met / not run |
+| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes against the input trim database | not an ECO: the grid stops at the strip by itself | met / - |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on route-r16 | **SIGNOFF FAIL** with `--record` on g56-r7 (27 checks pass; slack fails on shift hold at FF, electrical on 5 slew pins of the record merge, 382 ps against 320 ps) | met / **not met** |
+
+## Closed and open
+
+Closed in releases 1.3 and 2.1: the four RTL faults (shared-lane slips, read-out during log writes,
+SNAPSHOT with CLEAR, rx_data sampled in reset), each with a bench test that fails on the old RTL, and the
+interface specification's false statements and missing rules. In route-r16 the new input trim stage closed
+the test-mode setup of the rst_sys_n paths into the log RAMs (-21.1 ps at SS before it, 14 cells made
+faster), and the notch ECO took out two VSS via7_8 arrays whose cuts reached past their M8 strap (DRC
+V7.AUX.1, 7 cuts), both found by the first recording sign-off of route-r16.
+
+Open:
+
+- Release 2.1 (the 56G grade, run g56-r7) is not signed off. Its recording sign-off fails shift hold at FF
+  (-1.5 ps into u_bank[0]'s write data and -1.0 ps into a Gray pointer synchronizer, listed in
+  signoff/pending) and slew at 5 pins of the record merge (up to 382 ps against 320 ps), and its clock check
+  fails clk_rx insertion at SS (325.2 ps against 332.5 ps), all on the database of the input trim's first
+  pass, which also sped up launch clock cells. The stage no longer touches clock cells; the next run must
+  sign off its new database, repair the record merge's slew in the ECO stage, and add a shift hold pass
+  after the ECO timed as sign-off times it (runs/17).
+- The die of release 1.3 is one row lower than release 1.2's and the grade's (Weaknesses), so the grade's
+  pin comparison against the 1.107 GHz block will fail until the 1.107 GHz floorplan keeps a fixed die.
+  That comparison was not run in this session.
+- `make signoff` was not run end to end as one command in this session, and CI was not run in full before
+  this landing.
+- CI took 32 min at 9298ad8 against the aim of about 20, and now places both configurations.
+
+No limit of either locked limits file was found to misstate the requirements.
+
+Weaknesses:
+
+- The die of release 1.3 is 168.75 x 162.27 um, one row (0.27 um) lower than release 1.2's and the grade's
+  168.75 x 162.54 um, because the floorplan still scales the die to 53% over the L from the synthesized
+  area, and the repaired netlist's cells differ. The notch corner is unchanged, but the north edge and the
+  pins along the west and east edges move with the scale (`make 56g-check-pin-table` compares them). The
+  grade's floorplan keeps a fixed die, and the 1.107 GHz floorplan must do the same in the next layout run.
+- Hold in func and capture is thin in route-r16: +1.9 ps at TT and +2.9 ps at FF at the PHY capture flop of
+  rx_data_7[12], against +10.4 and +5.7 ps in release 1.2. Sign-off picks the input budgets' reference
+  register one corner at a time, and the flow's sessions see a little more. Shift hold at FF is +2.6 ps.
+- The input trim stage makes cells faster only on the worst short path of each round, by flavour, so the
+  SLVT share can rise on such paths, and it can only gain what the next flavour gives. It leaves the PHY
+  capture paths alone, because their delay cells share each window between setup and hold.
+- The grade's flow times the PHY budgets with a reference register picked with both corners loaded, and
+  sign-off picks it one corner at a time.
+- The flow's own timing drops every register and RAM behind a functional clock gate in shift, because the
+  kit's ICG passes no rising edge in OpenSTA with SE held at 1. The grade's shift repair leaves the gates'
+  SE free; the 1.107 GHz flow does not, and its sign-off passes those paths as built.
+- Resizing on a routed database crashed OpenROAD in the global router's callbacks, so the grade's PHY
+  window sharing edits the database directly. Such an edit must drop the routed wires of the nets it
+  touches (g56-r7's first try crashed in the SPEF writer on a removed buffer's terminal).
+- The relock bench accepts relocks of 1 to 9 cycles and counts gaps other than 7 only in a note, so it does
+  not enforce the specification's exactly 7 cycles of the grade.
+- The OCC check at 853 ps reads the shortest functional rx phase under the 95% of the half period that it
+  reports but does not judge (design review GR-8).
+- Signal wiring runs inside the 4 um notch strip on M2 to M6. The requirements do not forbid it and the deck
+  passes it (integration notes, Notch).
+- Sign-off's DRC deck samples windows of the layout. The V7 sliver of route-r16 sits on the grid, which the
+  stages before the notch ECO draw the same way in every 1.107 GHz layout, so earlier releases may hold it
+  in windows that were never drawn.
+- The grid script still draws the straps to the edges, and the notch ECO cuts them afterwards.
+- The hold ECO stage routes every signal net again, about an hour of a run at 8 threads in route-r16.
+- Survivor 16 of sign-off's mutants (the timestamp's carry into bit 36) is caught only by `make
+  bench-carry`, which presets the counter by a force in a wrapper, because sign-off's bench may not reach
+  inside the design and no run from reset reaches 2^36 cycles.
+- The new bench parts have limits of their own: RECORDS_PER_CYCLE is measured from the lost-record count,
+  not read; the read-out part sets no bound at RECORDS_PER_CYCLE 4, where the rule allows a stall; the
+  SNAPSHOT|CLEAR part bursts errors on one lane only; the reset part releases rst_rx_n only 50 to 250 ps
+  after a clk_rx edge and at skew 0, and does not check the SKEW[p] + 8 bound; and no trial sends a request
+  from a unit left in place whose source a lower lane has just been moved onto.
+- The map_slip trials run inside the idle_loss run after a second reset, because sign-off allows the bench
+  twelve runs, and the four new parts sit in the workload, relock, stream and resets runs for the same
+  reason.
+- Equivalence rests on random cycles for 12 merge register bits.
+- The gate-level OCC check simulates a cut of the netlist (both OCCs, their fan-in and the rx and sys
+  trees) with ideal input clocks and no timing checks.
+- The scan shift simulation has no timing, and a zero-delay race can only make it fail, never pass.
+- The LEF abstract can state only the bounding box, so it obstructs the notch on every layer. The DEF and
+  the GDS carry the L.
+
+The block is flat, so a flat timing run across a hierarchy does not apply.
+
+## Earlier releases
+
+Each earlier release rebuilds from its own commit, and the commands and files named below are those of
+that commit. Releases 1.0 to 1.2 and 2.0 were built from the RTL before the four repairs of release 1.3.
+
+### Release 2.0 (56G grade), signed off in runs g56-r6 and route-r15
 
 The 56G grade runs clk_rx at 853 ps for 56.25 Gb/s lanes. Everything else is release 1.2's: the function
 (rtl/ with the slip patch), the die, rows, pins and pin order, the twelve RAMs, the other clocks, the modes
@@ -76,7 +236,7 @@ settings from flow/grade_56g/, which release 1.x never reads.
   20 to 32 minutes (32 min at 9298ad8, above the aim of about 20). With 594f82c's files, `signoff run signoff/ripple_lm_slip.toml --release` on slip-r2's database
   still gives SIGNOFF PASS (31 checks).
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 closes the last open finding of the design review (RV-5). A slip request that a check unit
 sent in the first cycle of a LANE_MAP write that moved it went through the new map and moved the new
@@ -114,7 +274,7 @@ ECO, and its slip ECO database equals slip-r2's byte for byte. CI passed at 9508
 commits after 57b6fb3 change the README, the run records, the generated tables and the scripts that
 generate them.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is commit 21b50bf. It takes the supply grid and its pins out of the 4 um keep-out along the
 notch edges, which the requirements keep free of pins because of the PLL's supply noise. In release 1.0 the
@@ -152,7 +312,7 @@ the clock path of the worst setup endpoint, all generated from route-r12. The fa
 leaves 19.9 ps after the rise at SS (a 52.2% high phase). The tree is unchanged. Pictures of the notch
 corner before and after the cut are in the run record.
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is commit 14bc535. `make signoff THREADS=8 SIGNOFF_ARGS=--release` ran once, end to end, from a
 clean checkout of that commit with `build/` linked to an empty folder, in 1 h 58 min on 8 threads (12.9 GB
@@ -165,159 +325,10 @@ The run before it, route-r10 at commit a881cf2, built every stage from a clean c
 passed every own script, but its sign-off step stopped at once, because a release run cannot also record.
 The figures were then recorded by `signoff run --record` on route-r10's layout (signoff-10, SIGNOFF PASS,
 29 checks). Commit 14bc535 differs from a881cf2 only in documents, and every database of route-r11 is
-byte-identical to route-r10's, so the figures below, taken from route-r10 and signoff-10, are route-r11's
-too. The commits after 14bc535 change only the README, the documents and the run records, runs/signoff.csv
+byte-identical to route-r10's, so the figures of route-r10 and signoff-10 are route-r11's too. The commits after 14bc535 change only the README, the documents and the run records, runs/signoff.csv
 among them, which sign-off's --record run wrote. CI passed at a881cf2 (13 of 13 steps, 18.5 minutes).
 
-The RTL is frozen at commit 07673d5. Changes after it are in the constraints, the flow, the checks and the
-documents.
-
-## Targets and results
-
-Release 1.2's layout figures are from run slip-r2, the slip ECO on notch-r1's database, and its sign-off
-release run (SIGNOFF PASS, 31 checks). The 56G grade's figures are from run g56-r6 at commit 90ce63b, from `signoff run
-signoff/ripple_lm_56g.toml --release` (SIGNOFF PASS) and the own checks run on its trim database. The grade's specification differs in
-clk_rx (853 ps), the PHY window and the crossings' bound; every other target is the same. Function figures come from the same run, on the patched RTL and
-bench. The clean release run route-r13 gave the same figures in both configurations (runs/12), and the clean run route-r15 the same in all three (runs/16). Each row
-names its run, and release 1.1's figures are in runs/12 beside them. Slack rests on
-typical-only RAM views with a 10% derate and is an estimate.
-
-| target | specification | release 1.2 (slip-r2, route-r13) | 56G grade (g56-r6) | state (1.2 / 56G) |
-|---|---|---|---|---|
-| compared bits per clk_rx cycle | 384 | 384 (bench workload, slip-r2) | 384 (bench at 853 ps) | met / met |
-| size | about 50,000 cells | 49,997 logic cells (54,806 with buffers and ties) (synthesis of the patched copy, slip-r2) | the same netlist, 49,997 logic cells (54,806) | met / met |
-| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the patched bench passes at 3 and 4 (24 of 24 runs) (`make slip-bench-records` on slip-r2) | the patched bench passes at 3 and 4 at 853 ps (`make 56g-slip-bench-records`) | met / met |
-| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) (slip-r2) | 27,429 um2, the same die | met / met |
-| setup, func, SS / TT / FF | slack >= 0 | +18.1 / +89.3 / +123.5 ps (slip-r2) | +3.5 / +73.2 / +104.4 ps | met / met |
-| hold, func, SS / TT / FF | slack >= 0 | +7.9 / +10.4 / +5.7 ps (slip-r2) | +7.9 / +8.9 / +6.2 ps | met / met |
-| setup and hold, shift | slack >= 0 | setup +38.9 ps, hold +14.0 / +8.3 / +2.1 ps (SS / TT / FF) (slip-r2) | setup +22.4 ps, hold +10.8 / +4.9 / +2.2 ps | met / met, thin at FF |
-| setup and hold, capture | slack >= 0 | setup +18.1 ps, hold +7.9 / +10.4 / +5.7 ps (SS / TT / FF) (slip-r2) | setup +3.5 ps, hold +7.9 / +8.9 / +6.2 ps | met / met |
-| setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes (slip-r2) | 25.6 ps and 8 ps; sdc check passes | met / met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 354.5 and 344.1 ps at SS, extracted, in func and capture (+4.5 and -5.9 ps from 350) (`make slip-check-clocks` on slip-r2) | 356.0 and 360.0 ps at SS, extracted (`make 56g-slip-check-clocks`) | met / met |
-| skew per domain | 80 ps | at most 52.6 ps in every mode and corner, extracted (`make slip-check-clocks` on slip-r2) | at most 56.2 ps | met / met |
-| starting utilization over the L | 53% | 52.99% (placement of route-r10 (unchanged since)) | 52.99% (`make 56g-check-floorplan`) | met / met |
-| region density at placement | at most 65% | 60.0% (deskew columns) (scripts/check_floorplan.tcl in route-r12 (placement unchanged by the ECO)) | passes (`make 56g-check-floorplan`) | met / met |
-| SLVT share | at most 28% of cells | 4.01% (`make slip-check-cells` on slip-r2) | 3.83% (`make 56g-slip-check-cells`) | met / met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | cells 4.05 um, signal pins 6.25 um, VDD and VSS pins and every supply shape 4.000 um (`make slip-check-views` on slip-r2) | no shape of any layer within 4 um; supply pins end on the 4 um line, equal to release 1.2's (`make 56g-slip-notch-table`, `make 56g-check-pin-table`) | met / met |
-| signal layers | M1 to M7 | routing check passes, 0 router violations (slip-r2) | routing check passes, 0 router violations | met / met |
-| static IR drop | 3% per rail at SS | 2.22% VSS (14.0 mV), 2.07% VDD, unchanged from release 1.1 (slip-r2) | 2.27% VSS (14.3 mV), 2.15% VDD | met / met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); ECO netlist with SDF at SS and FF: passes (tests/occ_check, `make slip-occ-gate` on slip-r2) | RTL at 853 ps passes (676 triggers); trim netlist with SDF at SS and FF passes | met / met |
-| reset four-state check | no unknown control output | passes on the patched RTL (`make slip-reset-x`) | passes on the patched RTL at 853 ps | met / met |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches (slip-r2) | 99.5% of lines, 99.1% of branches | met / met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` (slip-r2) | 28 of 30, 20 of 20 | met / met |
-| scan chains | 16, none crossing a domain | 16 (14 clk_rx, 1 clk_sys, 1 ring), 731 shift cycles; Icarus on the kit's models shifts every chain of the ECO netlist (`make slip-scan-shift` on slip-r2) | 16, every chain shifts on the trim netlist (`make 56g-slip-scan-shift`) | met / met |
-| DRC, LVS | clean | 0 DRC violations (58 of 289 windows), LVS passes (slip-r2) | 0 DRC violations, LVS passes | met / met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) (slip-r2) | passes (15 of 15 items) | met / met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the slip ECO database; views check passes (`make slip-check-views` on slip-r2) | written from the trim database; views check passes; die, rows, DEF pins and pin table equal release 1.2's | met / met |
-| slip ruling (design review RV-5) | a slip never reaches the new source of a moved unit | bench map_slip trials pass on the patched RTL and fail on release 1.1's (slip-r2) | the same RTL and bench | met / met |
-| functional slip ECO | changed logic only, every other cell and wire kept | cells added 21, removed 8, resized 0, moved 0; nets rerouted 78 (5 moved by the router, listed); `[frozen]` and equivalence pass (slip-r2) | not an ECO: laid out anew | met / - |
-| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes (notch-r1) | not an ECO: the grid stops at the strip by itself | met / - |
-| every mode passes sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on slip-r2, and with `--release` in both configurations in the clean `make signoff` route-r13 (27 of 27 steps) and route-r15; release 1.1: notch-r1, route-r12, route-r13 and route-r15; release 1.0: route-r11 (slip-r2, route-r13) | SIGNOFF PASS with `--release` on g56-r6, and with `--record` (29 checks); SIGNOFF PASS with `--release` in all three configurations in the clean `make signoff` route-r15 (43 of 43 steps) | met / met |
-
-## Closed and open
-
-Open in release 2.0 (the 56G grade, run g56-r6):
-
-- The PHY window keeps +3.5 ps of setup at SS (lane 4) and +6.2 ps of hold at FF (lane 0). The plan asked
-  for about 5 ps on each side, so the setup side is 1.5 ps short, and a move of sign-off's reference
-  register like release 1.2's 4.9 ps could fail it. Most of the rest is the 5% derate on the unshared
-  clock paths. A capture clock for each lane, driven from nearer the root, is the next step (runs/15).
-- Shift hold at FF is +2.2 ps, into a log RAM behind its clock gate, and +10.8 ps at SS.
-
-Closed in release 2.0 (run g56-r6): the clean `make signoff` with all three configurations (route-r15,
-SIGNOFF PASS with `--release` in each, 43 of 43 steps, the grade's databases equal to g56-r6's);
-static IR drop of the grade, from 14.98% to 2.27%, since the grid no
-longer blocks every layer while it is drawn and the row under the notch keeps its 33 VSS vias; the supply
-pins, which now end on the 4 um line and equal release 1.2's (`make 56g-check-pin-table`); shift hold
-behind the clock gates and at the scan and ring inputs (runs/15).
-
-Closed in release 1.2: the slip that met a lane map write (design review, RV-5), by the specification's
-ruling, the bench's map_slip trials and the slip ECO, with `[frozen]` and equivalence passing against
-release 1.1's database (runs/12).
-
-Closed in release 1.1: the supply grid and its pins keep 4 um from both notch edges, by the metal-only
-notch ECO, with `[frozen]` passing against release 1.0's final database (runs/11).
-
-Closed in release 1.0: every check of the release sign-off run on route-r11 (func, shift and capture at SS,
-TT and FF, crossings, IR drop at the bump landing points, DRC, LVS, gate-level simulation, equivalence,
-coverage, mutants, the die-area goal and the planted faults of the own checks), and every own script in the
-same `make signoff`:
-clock insertion and skew, floorplan and region density, SLVT share, scan shift on the final netlist, the
-OCC check in RTL and on the final netlist, the four-state reset check, the shift proof, the timestamp carry
-bench, the bench at RECORDS_PER_CYCLE 3 and 4, the power sources check and the views check.
-
-Both fast trees read within 10 ps of 350 ps at SS on the extracted layout (354.5 ps on clk_rx and
-344.1 ps on clk_sys, where route-r8 read 338.1 and 365.9), since each root chain now aims from its own
-tree's extraction ratio (runs/09). In release 1.0 an ECO that routes only the changed nets was tried and
-dropped (runs/09): it stalled at 16 shorts against unchanged wires, so the hold ECO stage still routes
-every signal net again. The slip ECO of release 1.2 routes only its changed nets, and the router cleared
-its own violations by moving 5 other nets (runs/12).
-
-Open in release 1.x: nothing. No limit of either locked limits file was found to misstate the
-requirements.
-
-Weaknesses:
-
-- The grade's flow times the PHY budgets with a reference register picked with both corners loaded, and
-  sign-off picks it one corner at a time. Sign-off read the worst PHY hold about 2.5 ps below the trim
-  stage's own figure in g56-r2 and g56-r5, so the trim aims 5 ps above hold. The shift session times the
-  scan and ring inputs from sign-off's FF register as well, but the PHY sessions do not.
-- The flow's own timing drops every register and RAM behind a functional clock gate in shift, because the
-  kit's ICG passes no rising edge in OpenSTA with SE held at 1. The grade's shift repair leaves the gates'
-  SE free; release 1.x's flow does not, and its sign-off passes those paths as built.
-- Resizing in the grade's ECO stage on the routed database crashed OpenROAD in the global router's
-  callbacks, so the ECO's PHY window sharing edits the database directly, and no setup repair runs in
-  test mode. The reset pins' test-mode paths met the 850 ps bound without it.
-- The relock bench accepts relocks of 1 to 9 cycles and counts gaps other than 7 only in a note, so it
-  does not enforce the specification's exactly 7 cycles of the grade. The bench is locked.
-- The OCC check at 853 ps reads the shortest functional rx phase at 94.8% of the half period (404.3 ps at
-  SS, release 1.2's netlist) and the sys tree's at 93.3%, under the 95% that the check reports but does
-  not judge (design review GR-8).
-
-- Signal wiring still runs inside the 4 um strip, about 1,400 um on M2 to M6 and most of it on M2 along
-  the horizontal notch edge (nearest 0.07 um), and one clk_rx leaf net crosses it on M6 for 0.5 um. The
-  requirements do not forbid it and the deck passes it (integration notes, Notch). A wiring keep-out
-  would need a new route.
-- Sign-off's DRC deck samples 58 of the 289 windows of 10 um. Over nine draws (the recording run and
-  `--seed` 1 to 8, all passing) it ran on every window along the cut ends but one, at x 109 to 119 on the
-  horizontal notch edge (runs/11). On the slip ECO, nine draws (the release run and `--seed` 1 to 8, all
-  passing) covered 20 of the 21 new cells; the window of slip_eco_8 was never drawn (runs/12).
-- The grid script still draws the straps to the edges, and the notch ECO cuts them afterwards. The next
-  full build must fold the cut into the grid (plan, Power grid).
-- Hold margins are thin at FF: +2.1 ps in shift and +5.7 ps in func and capture (release 1.2). The worst endpoints
-  start at scan_in and rx_data ports, so they rest on the port budgets. No RAM pin is among the ten worst
-  of any mode, but every path rests on the RAMs' typical-only views (runs/10).
-- The hold ECO stage of release 1.0 routes every signal net again, about 25 minutes of a run.
-- Input budgets take a -reference_pin at the register nearest the tree's mean arrival. In release 1.2 the
-  mean moved by 0.01 ps and the chosen register changed to one clocked 4.9 ps earlier, so the hold of the
-  rx_data inputs at SS reads 4.9 ps lower (+7.9 ps in func at rx_data_1[19], from +12.8) with no path
-  changed (runs/12).
-- The slip patch script matches registers, RAMs, clock gates and ports by name and cannot add a register.
-  Its random simulation alone missed lane 7, and the z3 proof found it (runs/12).
-- The slip ECO places its cells by its own search for free sites and runs no legalizer, so no other cell
-  can move. The router rewrites every wire of the clock trunks' non-default rule without its TAPER flags,
-  and the stage copies those 117 wires back from the start database.
-- The map_slip trials run inside the idle_loss run after a second reset, because sign-off allows the bench
-  twelve runs.
-- The views check holds the ports to rtl/ripple_lm.sv, not to the patched copy. The ECO changes no port.
-- Survivor 16 of sign-off's mutants (the timestamp's carry into bit 36) is caught only by `make
-  bench-carry`, which presets the counter by a force in a wrapper, because sign-off's bench may not reach
-  inside the design and no run from reset reaches 2^36 cycles. Sign-off still lists it.
-- Equivalence rests on random cycles for 12 merge register bits.
-- The gate-level OCC check simulates a cut of the netlist (both OCCs, their fan-in and the whole rx and sys
-  trees, 1,406 cells) with ideal input clocks and no timing checks. Icarus cannot read the SDF's COND arcs,
-  so the unconditional arc of each stands in. The tree's rise and fall delays differ, so a functional
-  pulse at a leaf is not half a period (clk_sys low phase 465 ps at SS), and each capture pulse is held to
-  its leaf's own functional phases.
-- The scan shift simulation has no timing, and a zero-delay race can only make it fail, never pass.
-- In shift, an ASAP7 clock gate whose SE is held at 1 passes no edge in OpenROAD's timer, so the flow's own
-  shift sessions and clock check see no clock at 1,492 sinks behind the functional gates. Sign-off times
-  them. The shift Liberty models put the scan_en value on its loads instead of the port to get around it.
-- The LEF abstract can state only the bounding box, so it obstructs the notch on every layer. The DEF and
-  the GDS carry the L.
-
-The block is flat, so a flat timing run across a hierarchy does not apply. The SDC sets no clock-path
-transition limit, so no clock-tree slew script applies; sign-off's clock slew figure is 18.0 ps.
+Release 1.0's RTL was frozen at commit 07673d5, and releases 1.1 and 1.2 left rtl/ as it was.
 
 ## Using it
 
@@ -327,15 +338,13 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench of all three configurations, coverage and mutants of the grade's, own checks on the RTL and both patched copies, the patch script's bad inputs, and the grade's synthesis, placement, floorplan check, early sign-off and scan shift on the placed netlist |
+| `make ci` | the test command: lock, design and bench of both configurations, coverage and mutants of the 1.107 GHz one, the own checks on the RTL (at both clk_rx periods where it matters), and synthesis, placement, floorplan check, size, early sign-off and scan shift on the placed netlist of both |
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
-| `make notch-eco` | the metal-only ECO that cuts the supply wiring back from the notch, on the final database |
-| `make slip-eco` | release 1.2's functional ECO on the notch ECO's database, from the patches in eco/slip |
-| `make slip-check-views` | release 1.2's hand-off views, from the slip ECO's database, in `build/ripple_lm/slip_views`, and their check |
-| `make slip-bench-records` | the patched bench at RECORDS_PER_CYCLE 3 and 4, from the patched copy (also `slip-bench-carry`, `slip-reset-x`, `slip-scan-shift`, `slip-occ-gate`, `slip-check-clocks`, `slip-check-cells`, `slip-check-floorplan`, `slip-check-power-sources`, `slip-notch-table`) |
-| `make signoff` | rebuilds release 1.x and the grade side by side, runs the whole `signoff` run of all three configurations and every own check on each database; passes only on SIGNOFF PASS of all three (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own); 4 h 55 min from a clean checkout, 25.4 GB peak (route-r15) |
+| `make input-trim` | on the final database, makes cells faster where a reset pin's test-mode path is short of the bound of the asynchronous inputs, with footprints and wires kept |
+| `make notch-eco` | the metal-only stage that cuts the supply wiring back from the notch and takes out supply vias whose cuts reach past their metal, on the input trim's database; sign-off and the views read it |
+| `make signoff` | rebuilds the 1.107 GHz block and the grade side by side, runs the whole `signoff` run of both configurations (the grade's in the background) and every own check on each database; passes only on SIGNOFF PASS of both (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
 | `make check-views` | checks every view against the RTL ports and the notch ECO database, with the notch keep-out for every pin and supply shape |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
@@ -343,21 +352,28 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make occ-check-final` | the OCC check on the final netlist with SDF at SS and FF |
 | `make bench-records` | the whole top-level bench at RECORDS_PER_CYCLE 3 and 4 |
 | `make bench-carry` | the timestamp's carry into bit 36, from a preset count |
+| `make stage-check-floorplan` | the floorplan check on a later stage's database (`CHECK_STAGE`, the notch ECO's by default; also `stage-check-clocks`, `stage-check-cells`, `stage-check-power-sources`, `stage-scan-shift`, `stage-occ-gate`, `stage-check-views`, `stage-notch-table`) |
 | `make doc-tables RUN=name` | the scan chain and clock tables of the integration notes, from the final database and the clock check |
-| `make layout-picture` | the picture of the released layout (`PICTURE_DB` names another database) |
-| `make notch-picture` | the upper supply layers at the notch corner (`NOTCH_STAGE=final` for release 1.0) |
+| `make layout-picture` | the picture of the signed-off layout (`PICTURE_DB` names another database) |
+| `make notch-picture` | the upper supply layers at the notch corner (`NOTCH_STAGE=final` for the grid before the cut) |
 | `make notch-table RUN=name` | the Notch table of the integration notes, from the notch ECO database |
 | `make clock-phases RUN=name` | the duty-cycle tables of the integration notes, at SS and FF |
 | `make power-sources` | writes the bump landing points of the notch ECO database to `signoff/power_sources.toml` |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
 | `make 56g-trim` | the 56G grade from synthesis to its PHY window trim stage, in `build/ripple_lm_56g` (`make GRADE=56g TARGET` runs any target there) |
-| `make 56g-slip-check-views` | the grade's hand-off views and their check, from its trim database (also `56g-slip-check-clocks`, `56g-slip-check-cells`, `56g-slip-scan-shift`, `56g-slip-occ-gate`, `56g-slip-reset-x`, `56g-slip-bench-records`, `56g-slip-bench-carry`, `56g-occ-check`, `56g-check-floorplan`, `56g-slip-notch-table`) |
-| `make 56g-check-pin-table` | the grade's DEF pins, die, rows and pin table against release 1.2's |
+| `make 56g-stage-check-views` | the grade's hand-off views and their check, from its trim database (the other `stage-*` checks likewise, and `56g-rtl-unit`, `56g-rtl-reset-x`, `56g-bench-records`, `56g-bench-carry`, `56g-occ-check`, `56g-check-floorplan`) |
+| `make 56g-check-pin-table` | the grade's DEF pins, die, rows and pin table against the 1.107 GHz block's |
+| `make grade-compare BEFORE_RUN=a AFTER_RUN=b` | the table of both configurations' figures, from the sign-off reports and the clock and cell checks of a `make signoff` |
 | `make retime RUN=name` | a routed database timed with the grade's constraints in every mode at SS and FF, failing endpoints sorted by path class |
 
 Each stage is redone when the content of its inputs changes. The thread count is pinned at 8 (`THREADS`)
-for release 1.x and at 7 for the grade, and is part of every stage's input hash, since results repeat
-exactly only at one count.
+for the 1.107 GHz block and at 7 for the grade, and is part of every stage's input hash, since results
+repeat exactly only at one count.
+
+The ECO stages of release 1.2 (`make slip-eco`, flow/slip_eco.mk and flow/slip_eco.tcl, scripts/slip_patch.py,
+the patches in eco/slip, signoff/ripple_lm_slip.toml and tests/cases/slip_patch_cases.sh) are kept as the
+record of that release. The repaired RTL already holds the slip patch, so they are outside the build and CI
+and run at commit 9c843d1.
 
 ## Documents
 
