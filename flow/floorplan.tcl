@@ -20,13 +20,15 @@ proc um {value} {
 
 # OUTLINE
 # The first cut is 160 x 154 um with the notch at x 104 to 160, y 92.4 to 154.
-# The die keeps those proportions and is scaled until the cells and RAMs fill
-# 53% of the core, which ends 4 um short of both notch edges.
+# At RTL freeze the die was scaled from it, in the same proportions, until the
+# cells and RAMs filled 53% of the core, and that die is now fixed. The core
+# ends 4 um short of both notch edges.
 set first_width 160.0
 set first_height 154.0
+set die_width 168.750
+set die_height 162.540
 set notch_x_fraction [expr {104.0 / $first_width}]
 set notch_y_fraction [expr {92.4 / $first_height}]
-set target_utilization 0.53
 set keep_out 4.0
 set margin_x 0.540
 set margin_y 0.540
@@ -49,27 +51,15 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# A grade that drops into release 1.x's place keeps its die.
-set scale 1.0
-set steps [expr {[info exists ::fixed_die] ? 1 : 30}]
-for {set step 0} {$step < $steps} {incr step} {
-  if {[info exists ::fixed_die]} {
-    lassign $::fixed_die die_width die_height
-  } else {
-    set die_width [snap [expr {$first_width * $scale}] $site_width]
-    set die_height [snap [expr {$first_height * $scale}] $row_height]
-  }
-  set notch_x [snap [expr {$die_width * $notch_x_fraction}] $site_width]
-  set notch_y [snap [expr {$die_height * $notch_y_fraction}] $row_height]
-  set core_right [expr {$die_width - $margin_x}]
-  set core_top [expr {$die_height - $margin_y}]
-  set core_notch_x [expr {$margin_x + floor(($notch_x - $keep_out - $margin_x) / $site_width) * $site_width}]
-  set core_notch_y [expr {$margin_y + floor(($notch_y - $keep_out - $margin_y) / $row_height) * $row_height}]
-  set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y)
-                       - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
-  set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  set scale [expr {$scale * sqrt($utilization / $target_utilization)}]
-}
+set notch_x [snap [expr {$die_width * $notch_x_fraction}] $site_width]
+set notch_y [snap [expr {$die_height * $notch_y_fraction}] $row_height]
+set core_right [expr {$die_width - $margin_x}]
+set core_top [expr {$die_height - $margin_y}]
+set core_notch_x [expr {$margin_x + floor(($notch_x - $keep_out - $margin_x) / $site_width) * $site_width}]
+set core_notch_y [expr {$margin_y + floor(($notch_y - $keep_out - $margin_y) / $row_height) * $row_height}]
+set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y)
+                     - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set scale_x [expr {$die_width / $first_width}]
 set scale_y [expr {$die_height / $first_height}]
 puts [format "Die %.3f x %.3f um, notch at x %.3f y %.3f, scale %.4f" \
