@@ -69,7 +69,7 @@ AFTER_CELLS   ?= $(STEP_LOGS)/g56_cells.log
 grade-compare:
 	@test -n "$(BEFORE_RUN)" -a -n "$(AFTER_RUN)" || { echo "BEFORE_RUN and AFTER_RUN must name the runs" >&2; false; }
 	python3 scripts/release_compare.py --power $(if $(ANY_VERDICT),--any-verdict) \
-	  --before-run "$(BEFORE_RUN), release 1.3" --before-report $(BEFORE_REPORT) \
+	  --before-run "$(BEFORE_RUN), release 1.4" --before-report $(BEFORE_REPORT) \
 	  --before-clocks $(BEFORE_CLOCKS) --before-cells $(BEFORE_CELLS) \
 	  --after-run "$(AFTER_RUN), release 2.1 (56G grade)" --after-report $(AFTER_REPORT) \
 	  --after-clocks $(AFTER_CLOCKS) --after-cells $(AFTER_CELLS) --out $(GRADE_COMPARE)

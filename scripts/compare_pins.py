@@ -93,7 +93,7 @@ def main():
             grade_only = sorted(grade_pins[name][1] - release_pins[name][1])
             release_only = sorted(release_pins[name][1] - grade_pins[name][1])
             problems.append(f"pin {name}: {len(grade_only)} shapes only in the grade, first {grade_only[:2]}, "
-                            f"{len(release_only)} only in release 1.2, first {release_only[:2]}")
+                            f"{len(release_only)} only in the 1.107 GHz block, first {release_only[:2]}")
 
     # PIN TABLE AND ORDER
     # Budgets follow the grade, so only the place of each pin is compared.
@@ -117,7 +117,7 @@ def main():
         print(f"PIN COMPARE FAIL: {len(problems)} differences")
         sys.exit(1)
     print(f"PIN COMPARE PASS: die, {len(grade_rows)} rows, {len(grade_pins)} DEF pins and "
-          f"{len(grade_table)} table rows equal release 1.2's")
+          f"{len(grade_table)} table rows equal the 1.107 GHz block's")
 
 
 if __name__ == "__main__":

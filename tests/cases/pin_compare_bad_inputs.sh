@@ -10,7 +10,7 @@ missed=0
 rm -rf "$cases"
 mkdir -p "$cases"
 
-# Each case is a copy of release 1.2's DEF, changed in one way by spoil().
+# Each case is a copy of the 1.107 GHz block's DEF, changed in one way by spoil().
 spoil() {
   python3 - "$def" "$cases/$1.def" "$1" <<'PYTHON'
 import re
