@@ -147,7 +147,10 @@ show the fix, the row names the make target or sign-off check and what runs g56-
        passes in func and capture at every corner, but by +0.6 ps of setup at SS and +0.3 ps of hold at FF
        on lane 0. g56-r6 sign-off (SIGNOFF PASS): +3.5 ps of setup at SS (lane 4) and +6.2 ps of hold at
        FF (lane 0). The hold side keeps 5 ps, the setup side is 1.5 ps short (open, README and
-       runs/15_grade_closure.rst).
+       runs/15_grade_closure.rst). g56-r8 sign-off (release 2.1): +1.0 ps of setup at SS (lane 4), +1.3 ps
+       of hold at SS (lane 6) and +3.2 ps of hold at FF (lane 0). The PHY trim saw +3.29 and +3.59 ps with a
+       reference register picked with both corners loaded, and it does not judge hold at SS. Both sides are
+       short of 5 ps (open, README and runs/18_frozen_die.rst).
    * - GR-2
      - medium
      - The rx leaves see the fall 19.9 ps after the rise at SS and 6.4 ps at FF (route-r12). The PHY launches
@@ -172,7 +175,8 @@ show the fix, the row names the make target or sign-off check and what runs g56-
        size. The choice itself is sign-off's and is not changed.
      - g56-r2: sign-off read the worst PHY hold 2.4 ps below the flow's own figure, and the window kept
        +0.6 ps of setup and +0.3 ps of hold on lane 0. g56-r6: +3.5 ps of setup and +6.2 ps of hold, so a
-       move of 4.9 ps could still fail setup. Open (README).
+       move of 4.9 ps could still fail setup. g56-r8: +1.0 ps of setup and +1.3 ps of hold at SS, so such a
+       move could fail either side. Open (README).
    * - GR-4
      - high
      - The plan kept 2 spare relock cycles for register stages on the crossbar and slip wires, but the

@@ -2,10 +2,10 @@ RIPPLE-LM integration notes
 ===========================
 
 RIPPLE-LM is a flat hard block with an L outline. The chip places two copies, one for each eight-lane PHY
-port, and the north-east notch of the L holds the PLL. In release 1.3 the die is 168.75 x 162.27 um with
-the notch at x 109.674 to 168.75 and y 97.47 to 162.27 um, scaled from a first cut of 160 x 154 um so that
-the starting utilization over the L was 53%. The 56G grade keeps the die of releases 1.0 to 1.2, 168.75 x
-162.54 um, with the same notch corner. The DEF and the GDS state the L, and the LEF its bounding box.
+port, and the north-east notch of the L holds the PLL. The die is 168.75 x 162.54 um with the notch at
+x 109.674 to 168.75 and y 97.47 to 162.54 um. It was scaled from a first cut of 160 x 154 um at RTL freeze,
+so that the starting utilization over the L was 53%, and the floorplan now fixes it for both speed grades.
+The DEF and the GDS state the L, and the LEF its bounding box.
 
 No cell of the block stands within 4 um of the notch edges, and no pin stands on the notch edges or on the
 north edge. Signals use M1 to M7.
@@ -179,14 +179,14 @@ the 350 ps above.
 The lanes capture rx_data on both edges of clk_rx, so the chip team also needs each tree's duty cycle at its
 leaves. The tables below give the mean rise and fall arrivals over the leaves in func mode on the final
 layout of run |phases_run|, the high and low phase that result for a clock that enters with a 50% duty
-cycle, and the rise and fall along the clock path of the worst setup endpoint, u_lane[0].u_capture/half_b[7]
+cycle, and the rise and fall along the clock path of one PHY capture flop, u_lane[0].u_capture/half_b[7]
 (from rx_data_0[7]).
 
 .. include:: generated/clock_phases.rst
 
-The buffers of the trees fall more slowly than they rise, so the fall edge reaches the rx leaves 19.5 ps
-after the rise at SS (a 52.2% high phase) and 6.9 ps after it at FF. The clk_sys tree is the same at SS
-(31.6 ps, 53.2%). Along the path above the gap grows from about 1 ps after the OCC gate to 21 ps at the
+The buffers of the trees fall more slowly than they rise, so the fall edge reaches the rx leaves 19.6 ps
+after the rise at SS (a 52.2% high phase) and 7.0 ps after it at FF. The clk_sys tree is the same at SS
+(32.2 ps, 53.2%). Along the path above the gap grows from about 1 ps after the OCC gate to 20 ps at the
 register, a little at every stage. A full-clock report of that path seems to show about 60 ps between the
 fall and the rise, but that compares the late fall of the launch with the early rise of the capture, so
 it holds the 5% derates of both as well. The numbers here are measurements only.
@@ -329,8 +329,8 @@ at SS.
 Notch
 ~~~~~
 
-The final die of release 1.3 is 168.75 x 162.27 um with the notch at x 109.674 to 168.75 and y 97.47 to
-162.27 um (162.54 um in the 56G grade and releases 1.0 to 1.2). The DEF
+The die is 168.75 x 162.54 um with the notch at x 109.674 to 168.75 and y 97.47 to 162.54 um, in both
+speed grades. The DEF
 states the L as its DIEAREA polygon, and the GDS carries the same polygon on the outline layer (235/0), so
 both give the true outline. The LEF can state only the bounding rectangle, and it obstructs the notch on
 every layer, because the kit's technology LEF has no overlap layer.

@@ -920,3 +920,9 @@ PHY paths. The hold side keeps the 5 ps that this section asks for, and the setu
 it, so a move of sign-off's reference register like release 1.2's 4.9 ps could still fail setup. What is left is mostly the 5% derates on two unshared clock paths of about 360 ps at
 SS and 210 ps at FF, and the different reference registers that sign-off picks at SS and FF. The capture
 flops' own clock, driven from nearer the root, is the next step (runs/15_grade_closure.rst).
+
+Release 2.1 (run g56-r8) reads +1.0 ps of setup at SS (lane 4), +1.3 ps of hold at SS (lane 6) and +3.2 ps
+of hold at FF (lane 0) at sign-off, on half-word A flops. The PHY trim stage judges setup at SS and hold at
+FF against a reference register picked with both corners loaded, and saw +3.29 and +3.59 ps, so neither side
+keeps 5 ps. The trim must also judge hold at SS, with the reference register that sign-off picks at each
+corner.

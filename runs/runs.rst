@@ -373,3 +373,26 @@ views with a 10% derate, so every slack here is an estimate.
      - 0
      - SIGNOFF FAIL with --record: shift hold at FF (2 endpoints) and slew at 5 record merge pins; clk_rx insertion 325.2 ps at SS fails the clock check, since the trim also sped up launch clock cells
      - :doc:`17_rtl_repairs`
+   * - route-r17
+     - e0c78d1
+     - 1.107 GHz block on the RTL freeze die (168.75 x 162.54 um), from an empty build/, to the notch ECO;
+       input trim found nothing to change
+     - +16.3 (shift and capture, SS, sign-off); +19.9 in func
+     - 0
+     - +4.6 (func and shift, FF, sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS with --record (30 checks) and with --release (31 checks); 27,429 um2 die
+     - :doc:`18_frozen_die`
+   * - g56-r8
+     - e0c78d1
+     - 56G grade from an empty build/, beside route-r17, to the input trim (107 cells faster, 4 slew
+       buffers)
+     - +1.0 (func, SS, PHY capture flop, sign-off)
+     - 0
+     - +1.3 (func, SS, PHY capture flop, sign-off); +7.0 in shift at FF
+     - 0
+     - 0
+     - --record failed only the stale pending row of g56-r7's shift hold; SIGNOFF PASS with --release (30
+       checks)
+     - :doc:`18_frozen_die`

@@ -9,129 +9,116 @@ read out over AXI4-Stream. Configuration goes over a byte-wide register ring. Th
 100 MHz, in the modes func, shift and capture. The 56G grade is the same block for 56.25 Gb/s lanes, with
 clk_rx at 1.172 GHz (853 ps), laid out in the same outline and pins.
 
-![1.107 GHz layout, notch ECO database of run route-r16](runs/route_r16_layout.png)
+![1.107 GHz layout, notch ECO database of run route-r17](runs/route_r17_layout.png)
 
-The picture is the 1.107 GHz block's layout, the signed-off database of run route-r16 (its notch ECO
+The picture is the 1.107 GHz block's layout, the signed-off database of run route-r17 (its notch ECO
 stage): the L outline with the PLL's notch and its keep-out (hatched), the twelve RAMs in grey, the cells
 coloured by unit, and the clk_rx, clk_sys and ring/scan clock trees drawn over them. The 56G grade's
-layout of run g56-r7 is runs/g56_r7_layout.png.
+layout of run g56-r8 is runs/g56_r8_layout.png.
 
-## Release 1.3 and release 2.1
+## Release 1.4 and release 2.1
 
-Release 1.3 (1.107 GHz) and release 2.1 (the 56G grade) repair four faults of the RTL that releases 1.2
-and 2.0 were built from, and lay out both configurations anew from the repaired RTL
-([runs/17_rtl_repairs.rst](runs/17_rtl_repairs.rst)):
+Release 1.4 (1.107 GHz) is release 1.3's RTL and flow on the die of RTL freeze. The floorplan used to scale
+the die to 53% over the L from the synthesized area, so release 1.3's repaired netlist gave a die one row
+lower (168.75 x 162.27 um) than the outline that the specification's limits record at RTL freeze and that the
+56G grade keeps. Its north edge and its west and east pins then differed from the grade's, and a chip
+floorplan made for one grade would not take the other. The floorplan now fixes the die at 168.75 x 162.54 um
+for both grades and still reports the utilization (52.99%).
 
-- Two logical lanes on one physical lane knocked each other out of lock for ever, because each one's slip
-  moved the other's words. A physical lane now takes the slips of the lowest logical lane that LANE_MAP
-  routes it to.
-- Read-out stopped for a whole burst of records at RECORDS_PER_CYCLE 2 and 3, although the read bank was
-  not written. It now waits only when the next record's bank is written in the cycle.
-- SNAPSHOT with CLEAR lost the compare of the write's cycle. The cleared counters now start with it.
-- The words formed in the first two cycles out of an rx reset, which hold half-words sampled in reset,
-  reached the check units. The deskew now starts counting and delivering two cycles later.
+Release 2.1 (the 56G grade) carries the same four RTL repairs as release 1.3 and is now signed off. Its
+first layout (g56-r7) failed because the input trim stage read a path's pins in the wrong order and made
+the launch clock tree cells of the record merge paths faster. The stage now finds the data cells of a path
+in either pin order, takes every cell of every short path, and repairs slew at SS by flavour and then by a
+buffer at the driver ([runs/18_frozen_die.rst](runs/18_frozen_die.rst)).
 
-The interface specification states the repaired rules, and rules left unstated before: the read-out rate
-while the log is written, RECORDS_PER_CYCLE as built (2), leaving test mode, TIME_SNAP, CHECK writes,
-read-only registers, packets after a PACKET write, LOG_LEVEL against LOG_WRITTEN, the ring's timing and
-fragments, and accesses cut by a reset. Each repair has a test in the top-level bench that fails on the
-old RTL and passes on the new one, at RECORDS_PER_CYCLE 2, 3 and 4.
-
-rtl/, model/ and tb/ now hold release 1.2's slip change, so both configurations build from rtl/ itself.
-The notch ECO stays in the 1.107 GHz flow, as the metal-only stage that cuts the supply wiring back from
-the notch, now on the database of the new input trim stage, and the grade's grid stops at the notch strip by itself. The slip ECO is
-no longer needed: its stage, patches, configuration and checks stay in the tree, outside the build and CI,
-and run at commit 9c843d1.
-
-- Run route-r16 laid out the 1.107 GHz block from an empty build/ folder. Its first recording sign-off
-  failed test-mode setup from rst_sys_n into the log RAMs (-21.1 ps at SS) and 7 DRC cuts of a grid via
-  sliver, so the flow gained an input trim stage before the notch ECO, and the notch ECO takes out supply
-  vias whose cuts reach past their metal. `signoff run signoff/ripple_lm.toml --record` then gave SIGNOFF
-  PASS (30 checks), and `--release` gave SIGNOFF PASS (31 checks, nothing pending). Release 1.3 is signed off.
-- Run g56-r7 laid out the grade beside it. Its ECO stage crashed once in the SPEF writer on a removed PHY
-  buffer's terminal, so the PHY window edits now drop the wires of the nets they touch. Its final stage
-  then read -54.66 ps of setup in the record merge after the shift session's hold buffers, and the grade
-  runs the input trim stage after its PHY window trim on every short path in capture (48 cells made faster,
-  the rst_sys_n paths at 850 ps among them). `signoff run signoff/ripple_lm_56g.toml --record` then gave **SIGNOFF FAIL**: shift hold at FF is -1.5 ps at 2 endpoints, and 5 pins of the record merge have 354 to 382 ps of slew against 320 ps. The grade's clock check fails too: clk_rx insertion at SS fell to 325.2 ps, because the input trim took the launch clock's tree cells of the record merge paths faster along with the data path. Release 2.1 is not signed off. The input trim now leaves the clock tree and the launching register alone, and ran again on g56-r7's trim database at the end of this session, without a sign-off run after it.
-- The own checks of both configurations ran on those databases: on route-r16 the RTL checks, scan shift on the final netlist, the OCC check on the netlist with SDF, floorplan, clocks, cells, power sources and views passed, and the routed floorplan check and the notch table check were still running at the landing, and of the grade's, the RTL checks at 853 ps, scan shift, the OCC gate check, cells and power sources passed on the first input trim database, the clock check failed, and the views, notch table, pin comparison and floorplan checks were stopped when that database was rebuilt. `make signoff` as one command was not run end to end in this session: the stages ran by their make targets, and sign-off and the own checks by the same commands that it runs, several at a time, with the logs kept outside the repository.
-- CI (`.ci/run`, which calls `make ci`) now places both configurations side by side. It was not run in full before this landing. Its new parts ran one by one on this machine: the grade's bench sign-off, the size and early sign-off runs of the 1.107 GHz placement, and the RTL checks at both clk_rx periods, all passing.
+- Run route-r17 laid out the 1.107 GHz block from an empty build/ folder (commit 23ae2f9 with the input
+  trim of e0c78d1). The input trim found no short path and no slow net and changed nothing.
+  `signoff run signoff/ripple_lm.toml --record` gave SIGNOFF PASS (30 checks), and `--release` gave SIGNOFF
+  PASS (31 checks, nothing pending). Release 1.4 is signed off.
+- Run g56-r8 laid out the grade beside it from the same commits. The input trim made 107 cells one flavour
+  faster and added 4 slew buffers (0 router violations). The recording sign-off failed only the pending row
+  of g56-r7's shift hold miss, which no longer failed (+7.0 ps at FF), so the row was removed, and
+  `signoff run signoff/ripple_lm_56g.toml --release` gave SIGNOFF PASS (30 checks, nothing pending). Release 2.1 is signed off. clk_rx insertion is back at
+  361.1 ps at SS.
+- The gate-level OCC check failed on route-r17's netlist because Icarus's SDF reader took the escaped '.'
+  in a clock tree delay buffer's name as a level of hierarchy (4 SDF errors at each corner). The check's cut
+  now gives such cells plain names, and it passes.
+- Every own check of both configurations passed on these databases (the list is in the run record).
+  `make signoff` as one command was not run end to end in this session: the stages ran by their make
+  targets, and sign-off and the own checks by the same commands that it runs, several at a time.
+- The figures of both release runs side by side are in
+  [runs/18_grade_compare.rst](runs/18_grade_compare.rst), written by `make grade-compare`.
+- CI (`.ci/run`) passed at 23ae2f9, 22 of 22 steps, in 55 min, while both layout chains ran beside it.
 
 ## Targets and results
 
-Release 1.3's figures are from run route-r16 at commit 593ce35, from `signoff run signoff/ripple_lm.toml`
+Release 1.4's figures are from run route-r17 at commit e0c78d1, from `signoff run signoff/ripple_lm.toml`
 with `--record` and with `--release`, and the own checks on its notch ECO database. Release 2.1's are from
-run g56-r7, from `signoff run signoff/ripple_lm_56g.toml` and the own checks on its input trim database.
-The grade's specification differs in clk_rx (853 ps), the PHY window and the crossings' bound; every other
-target is the same. Slack rests on typical-only RAM views with a 10% derate and is an estimate.
+run g56-r8 at the same commit, from `signoff run signoff/ripple_lm_56g.toml` and the own checks on its input
+trim database. The grade's specification differs in clk_rx (853 ps), the PHY window and the crossings'
+bound; every other target is the same. Slack rests on typical-only RAM views with a 10% derate and is an
+estimate.
 
-| target | specification | release 1.3 (route-r16) | release 2.1, 56G grade (g56-r7) | state (1.3 / 2.1) |
+| target | specification | release 1.4 (route-r17) | release 2.1, 56G grade (g56-r8) | state (1.4 / 2.1) |
 |---|---|---|---|---|
 | compared bits per clk_rx cycle | 384 | 384 (bench workload) | 384 (bench at 853 ps) | met / met |
 | size | about 50,000 cells | 50,062 logic cells (54,878 with buffers and ties) | the same netlist | met / met |
-| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the bench passes at 3 and 4 (`make bench-records`, 24 of 24 runs) | the bench passes at 3 and 4 at 853 ps (`make 56g-bench-records`) | met / met |
-| die area | at most 27,440 um2 (goal) | 27,383 um2 (168.75 x 162.27 um, L-shaped), one row lower than release 1.2's | 27,429 um2 (168.75 x 162.54 um), release 1.2's die | met / met |
-| setup, func and capture, SS / TT / FF | slack >= 0 | +23.2 / +93.6 / +126.2 ps | +9.7 / +73.3 / +106.7 ps | met / met |
-| hold, func and capture, SS / TT / FF | slack >= 0 | +3.2 / +1.9 / +2.9 ps (PHY capture flop of rx_data_7[12]) | +10.3 / +9.4 / +4.0 ps | met, thin / met |
-| setup and hold, shift | slack >= 0 | setup +99.9 ps, hold +7.5 / +5.3 / +2.6 ps (SS / TT / FF) | setup +36.7 ps, hold +9.6 / +1.7 / **-1.5** ps (SS / TT / FF), 2 endpoints | met / **not met** |
+| RECORDS_PER_CYCLE | 2 to 4 | built at 2; the bench passes at 3 and 4 (`make bench-records`) | the bench passes at 3 and 4 at 853 ps (`make 56g-bench-records`) | met / met |
+| die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | 27,429 um2, the same die | met / met |
+| setup, func and capture, SS / TT / FF | slack >= 0 | +19.9 / +88.9 / +121.4 ps in func; capture +16.3 ps at SS (rst_sys_n into a log RAM) | +1.0 / +71.7 / +104.6 ps (PHY capture flops) | met / met, thin |
+| hold, func and capture, SS / TT / FF | slack >= 0 | +11.3 / +7.7 / +4.6 ps | +1.3 / +6.5 / +3.2 ps (PHY capture flops at SS and FF) | met / met, thin |
+| setup and hold, shift | slack >= 0 | setup +16.3 ps, hold +11.8 / +7.7 / +4.6 ps (SS / TT / FF) | setup +110.6 ps, hold +29.3 / +16.9 / +7.0 ps | met / met |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | 25.6 ps and 8 ps; sdc check passes | met / met |
-| insertion delay clk_rx, clk_sys | 350 ps within 5% | 360.4 and 349.3 ps at SS, extracted, in func and capture (+10.4 and -0.7 ps from 350) (`make signoff` step clocks) | clk_rx **325.2** ps and clk_sys 344.9 ps at SS; the input trim made launch-side tree cells faster (`make 56g-stage-check-clocks` fails) | met / **not met** |
-| skew per domain | 80 ps | at most 49.9 ps in every mode and corner, extracted | at most 73.2 ps | met / met |
-| starting utilization over the L | 53% | 53.05% (`make check-floorplan`) | the same placement as before the trims (`make 56g-check-floorplan`) | met / met |
-| region density at placement | at most 65% | 60.3% (deskew columns) | passes (`make 56g-check-floorplan`) | met / met |
-| SLVT share | at most 28% of cells | 3.66% (`make stage-check-cells`) | 4.45% | met / met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | views check passes on the notch ECO database (`make check-views`) | views check passes on the input trim database (`make 56g-stage-check-views`) | met / not run |
-| static IR drop | 3% per rail at SS | 2.19% VSS (13.8 mV), 2.05% VDD | 2.27% VSS (14.3 mV), 2.16% VDD | met / met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); notch ECO netlist with SDF at SS and FF: passes | RTL at 853 ps passes (676 triggers); input trim netlist with SDF at SS and FF passes | met / met |
+| insertion delay clk_rx, clk_sys | 350 ps within 5% | 360.9 and 346.9 ps at SS, extracted (+10.9 and -3.1 ps from 350) (`make signoff` step clocks) | 361.1 and 344.9 ps at SS (+11.1 and -5.1 ps) (`make 56g-stage-check-clocks`) | met / met |
+| skew per domain | 80 ps | at most 47.6 ps in every mode and corner, extracted | at most 58.8 ps | met / met |
+| starting utilization over the L | 53% | 52.99% (`make check-floorplan`) | 52.99% (`make 56g-check-floorplan`) | met / met |
+| region density at placement | at most 65% | 60.3% (deskew columns), 58.9% (west strip) | 60.3%, 59.0% | met / met |
+| SLVT share | at most 28% of cells | 3.70% (`make stage-check-cells`) | 4.49% | met / met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | 0 instances within 4 um; views check passes on the notch ECO database (`make check-views`) | 0 instances within 4 um; views check passes on the input trim database (`make 56g-stage-check-views`) | met / met |
+| static IR drop | 3% per rail at SS | 2.18% VSS (13.7 mV), 2.06% VDD | 2.27% VSS (14.3 mV), 2.16% VDD | met / met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); notch ECO netlist with SDF at SS and FF: passes, 0 SDF errors | RTL at 853 ps passes; input trim netlist with SDF at SS and FF passes | met / met |
 | reset four-state check | no unknown control output | passes (`tests/reset_x`) | passes at 853 ps | met / met |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | 99.5% of lines, 99.1% of branches | met / met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | 29 of 30, 20 of 20 | met / met |
-| scan chains | 16, none crossing a domain | 16; Icarus on the kit's models shifts every chain of the final netlist (`make scan-shift-final`) | 16, every chain shifts on the input trim netlist of its first pass (`make 56g-stage-scan-shift`) | met / met |
+| scan chains | 16, none crossing a domain | 16; Icarus on the kit's models shifts every chain of the final netlist (`make scan-shift-final`) | 16, every chain shifts on the input trim netlist (`make 56g-stage-scan-shift`) | met / met |
 | DRC, LVS | clean | 0 DRC violations, LVS passes | 0 DRC violations, LVS passes | met / met |
-| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | passes | met / met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | not run on g56-r7 | met / not run |
-| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; nets rerouted 2 (VDD, VSS); `[frozen]` passes against the input trim database | not an ECO: the grid stops at the strip by itself | met / - |
-| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) on route-r16 | **SIGNOFF FAIL** with `--record` on g56-r7 (27 checks pass; slack fails on shift hold at FF, electrical on 5 slew pins of the record merge, 382 ps against 320 ps) | met / **not met** |
+| clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | passes (15 of 15 items) | met / met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | written from the input trim database; views check passes; DEF pins, die and rows equal the 1.107 GHz block's (`make 56g-check-pin-table`) | met / met |
+| metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; `[frozen]` passes against the input trim database | not an ECO: the grid stops at the strip by itself | met / - |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) | SIGNOFF PASS with `--release` (30 checks); the `--record` run failed only the stale pending row | met / met |
 
 ## Closed and open
 
-Closed in releases 1.3 and 2.1: the four RTL faults (shared-lane slips, read-out during log writes,
-SNAPSHOT with CLEAR, rx_data sampled in reset), each with a bench test that fails on the old RTL, and the
-interface specification's false statements and missing rules. In route-r16 the new input trim stage closed
-the test-mode setup of the rst_sys_n paths into the log RAMs (-21.1 ps at SS before it, 14 cells made
-faster), and the notch ECO took out two VSS via7_8 arrays whose cuts reached past their M8 strap (DRC
-V7.AUX.1, 7 cuts), both found by the first recording sign-off of route-r16.
+Closed in releases 1.4 and 2.1: the die is the outline of RTL freeze in both grades, and release 2.1 passes
+sign-off. g56-r7's misses are gone on g56-r8: shift hold at FF (+7.0 ps from -1.5 ps), slew (382 ps at a record
+merge pin before, 287.5 ps at the worst pin now, against 320 ps) and clk_rx insertion (361.1 ps from 325.2 ps). The
+four RTL faults of release 1.3 stay closed in both, each with a bench test that fails on the old RTL.
 
 Open:
 
-- Release 2.1 (the 56G grade, run g56-r7) is not signed off. Its recording sign-off fails shift hold at FF
-  (-1.5 ps into u_bank[0]'s write data and -1.0 ps into a Gray pointer synchronizer, listed in
-  signoff/pending) and slew at 5 pins of the record merge (up to 382 ps against 320 ps), and its clock check
-  fails clk_rx insertion at SS (325.2 ps against 332.5 ps), all on the database of the input trim's first
-  pass, which also sped up launch clock cells. The stage no longer touches clock cells; the next run must
-  sign off its new database, repair the record merge's slew in the ECO stage, and add a shift hold pass
-  after the ECO timed as sign-off times it (runs/17).
-- The die of release 1.3 is one row lower than release 1.2's and the grade's (Weaknesses), so the grade's
-  pin comparison against the 1.107 GHz block will fail until the 1.107 GHz floorplan keeps a fixed die.
-  That comparison was not run in this session.
-- `make signoff` was not run end to end as one command in this session, and CI was not run in full before
-  this landing.
-- CI took 32 min at 9298ad8 against the aim of about 20, and now places both configurations.
+- The grade's PHY window keeps +1.0 ps of setup and +1.3 ps of hold at SS and +3.2 ps of hold at FF at
+  sign-off, on different capture flops, where the plan wants about 5 ps on each side (design review GR-1 and
+  GR-3). The PHY trim stage saw +3.29 ps of setup at SS and +3.59 ps of hold at FF with a reference register
+  picked with both corners loaded, and it does not judge hold at SS. Sign-off passes, but a new choice of
+  reference register like release 1.2's 4.9 ps move would fail a side.
+- `make signoff` was not run end to end as one command in this session.
+- CI took 55 min at 23ae2f9, beside both layout chains, against the aim of about 20 minutes; it took 32 min
+  alone at 9298ad8.
 
-No limit of either locked limits file was found to misstate the requirements.
+The limits' outline comment gives the bounding box as 168.804 x 162.54 um, one placement site (0.054 um)
+wider than the die that every release has had since RTL freeze. The goal that the limits set, the die area,
+is met either way. No limit of either locked limits file was found to misstate the requirements.
 
 Weaknesses:
 
-- The die of release 1.3 is 168.75 x 162.27 um, one row (0.27 um) lower than release 1.2's and the grade's
-  168.75 x 162.54 um, because the floorplan still scales the die to 53% over the L from the synthesized
-  area, and the repaired netlist's cells differ. The notch corner is unchanged, but the north edge and the
-  pins along the west and east edges move with the scale (`make 56g-check-pin-table` compares them). The
-  grade's floorplan keeps a fixed die, and the 1.107 GHz floorplan must do the same in the next layout run.
-- Hold in func and capture is thin in route-r16: +1.9 ps at TT and +2.9 ps at FF at the PHY capture flop of
-  rx_data_7[12], against +10.4 and +5.7 ps in release 1.2. Sign-off picks the input budgets' reference
-  register one corner at a time, and the flow's sessions see a little more. Shift hold at FF is +2.6 ps.
-- The input trim stage makes cells faster only on the worst short path of each round, by flavour, so the
-  SLVT share can rise on such paths, and it can only gain what the next flavour gives. It leaves the PHY
-  capture paths alone, because their delay cells share each window between setup and hold.
+- The input trim's slew buffer is always a BUFx4 at the driver, which takes every load. On g56-r8 one of the
+  four nets (u_rx_regs/net3971, 60 loads) had a BUFx6f driver, so the new buffer is weaker than the cell
+  before it. The net's slew passes after routing and extraction, but the stage does not size the buffer.
+- The input trim makes cells faster by flavour only, so the SLVT share can rise on short paths, and it gains
+  only what the next flavour gives. It leaves the PHY capture paths alone, because their delay cells share
+  each window between setup and hold.
+- The input trim reports capture hold after its changes but does not undo a change that costs hold. On
+  g56-r8 its worst capture hold (+3.62 ps in its own timing) is the PHY window's, which it does not touch.
 - The grade's flow times the PHY budgets with a reference register picked with both corners loaded, and
   sign-off picks it one corner at a time.
 - The flow's own timing drops every register and RAM behind a functional clock gate in shift, because the
@@ -175,6 +162,48 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 
 Each earlier release rebuilds from its own commit, and the commands and files named below are those of
 that commit. Releases 1.0 to 1.2 and 2.0 were built from the RTL before the four repairs of release 1.3.
+### Release 1.3 (route-r16) and the first layout of release 2.1 (g56-r7)
+
+Release 1.3 is commit 593ce35, signed off in run route-r16. Its die was 168.75 x 162.27 um, one row lower than the outline of RTL freeze, which release 1.4 restores. Release 2.1's first layout, g56-r7, was not signed off, and g56-r8 replaces it.
+
+Release 1.3 (1.107 GHz) and release 2.1 (the 56G grade) repair four faults of the RTL that releases 1.2
+and 2.0 were built from, and lay out both configurations anew from the repaired RTL
+([runs/17_rtl_repairs.rst](runs/17_rtl_repairs.rst)):
+
+- Two logical lanes on one physical lane knocked each other out of lock for ever, because each one's slip
+  moved the other's words. A physical lane now takes the slips of the lowest logical lane that LANE_MAP
+  routes it to.
+- Read-out stopped for a whole burst of records at RECORDS_PER_CYCLE 2 and 3, although the read bank was
+  not written. It now waits only when the next record's bank is written in the cycle.
+- SNAPSHOT with CLEAR lost the compare of the write's cycle. The cleared counters now start with it.
+- The words formed in the first two cycles out of an rx reset, which hold half-words sampled in reset,
+  reached the check units. The deskew now starts counting and delivering two cycles later.
+
+The interface specification states the repaired rules, and rules left unstated before: the read-out rate
+while the log is written, RECORDS_PER_CYCLE as built (2), leaving test mode, TIME_SNAP, CHECK writes,
+read-only registers, packets after a PACKET write, LOG_LEVEL against LOG_WRITTEN, the ring's timing and
+fragments, and accesses cut by a reset. Each repair has a test in the top-level bench that fails on the
+old RTL and passes on the new one, at RECORDS_PER_CYCLE 2, 3 and 4.
+
+rtl/, model/ and tb/ now hold release 1.2's slip change, so both configurations build from rtl/ itself.
+The notch ECO stays in the 1.107 GHz flow, as the metal-only stage that cuts the supply wiring back from
+the notch, now on the database of the new input trim stage, and the grade's grid stops at the notch strip by itself. The slip ECO is
+no longer needed: its stage, patches, configuration and checks stay in the tree, outside the build and CI,
+and run at commit 9c843d1.
+
+- Run route-r16 laid out the 1.107 GHz block from an empty build/ folder. Its first recording sign-off
+  failed test-mode setup from rst_sys_n into the log RAMs (-21.1 ps at SS) and 7 DRC cuts of a grid via
+  sliver, so the flow gained an input trim stage before the notch ECO, and the notch ECO takes out supply
+  vias whose cuts reach past their metal. `signoff run signoff/ripple_lm.toml --record` then gave SIGNOFF
+  PASS (30 checks), and `--release` gave SIGNOFF PASS (31 checks, nothing pending). Release 1.3 is signed off.
+- Run g56-r7 laid out the grade beside it. Its ECO stage crashed once in the SPEF writer on a removed PHY
+  buffer's terminal, so the PHY window edits now drop the wires of the nets they touch. Its final stage
+  then read -54.66 ps of setup in the record merge after the shift session's hold buffers, and the grade
+  runs the input trim stage after its PHY window trim on every short path in capture (48 cells made faster,
+  the rst_sys_n paths at 850 ps among them). `signoff run signoff/ripple_lm_56g.toml --record` then gave **SIGNOFF FAIL**: shift hold at FF is -1.5 ps at 2 endpoints, and 5 pins of the record merge have 354 to 382 ps of slew against 320 ps. The grade's clock check fails too: clk_rx insertion at SS fell to 325.2 ps, because the input trim took the launch clock's tree cells of the record merge paths faster along with the data path. Release 2.1 is not signed off. The input trim now leaves the clock tree and the launching register alone, and ran again on g56-r7's trim database at the end of this session, without a sign-off run after it.
+- The own checks of both configurations ran on those databases: on route-r16 the RTL checks, scan shift on the final netlist, the OCC check on the netlist with SDF, floorplan, clocks, cells, power sources and views passed, and the routed floorplan check and the notch table check were still running at the landing, and of the grade's, the RTL checks at 853 ps, scan shift, the OCC gate check, cells and power sources passed on the first input trim database, the clock check failed, and the views, notch table, pin comparison and floorplan checks were stopped when that database was rebuilt. `make signoff` as one command was not run end to end in this session: the stages ran by their make targets, and sign-off and the own checks by the same commands that it runs, several at a time, with the logs kept outside the repository.
+- CI (`.ci/run`, which calls `make ci`) now places both configurations side by side. It was not run in full before this landing. Its new parts ran one by one on this machine: the grade's bench sign-off, the size and early sign-off runs of the 1.107 GHz placement, and the RTL checks at both clk_rx periods, all passing.
+
 
 ### Release 2.0 (56G grade), signed off in runs g56-r6 and route-r15
 
@@ -342,7 +371,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
-| `make input-trim` | on the final database, makes cells faster where a reset pin's test-mode path is short of the bound of the asynchronous inputs, with footprints and wires kept |
+| `make input-trim` | on the final database (the grade's PHY trim database), makes every cell of each path in capture that is short of 10 ps of setup at SS one flavour faster (the paths from the inputs, or every path in the grade), then gives each net over 288 ps of slew at SS a faster driver and, if it is still over, a buffer at the driver, routing only the nets it splits |
 | `make notch-eco` | the metal-only stage that cuts the supply wiring back from the notch and takes out supply vias whose cuts reach past their metal, on the input trim's database; sign-off and the views read it |
 | `make signoff` | rebuilds the 1.107 GHz block and the grade side by side, runs the whole `signoff` run of both configurations (the grade's in the background) and every own check on each database; passes only on SIGNOFF PASS of both (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
