@@ -20,8 +20,8 @@ layout of run g56-r8 is runs/g56_r8_layout.png.
 
 Release 1.4 (1.107 GHz) is release 1.3's RTL and flow on the die of RTL freeze. The floorplan used to scale
 the die to 53% over the L from the synthesized area, so release 1.3's repaired netlist gave a die one row
-lower (168.75 x 162.27 um) than the outline that the specification's limits record at RTL freeze and that the
-56G grade keeps. Its north edge and its west and east pins then differed from the grade's, and a chip
+lower (168.75 x 162.27 um) than the die of RTL freeze (168.75 x 162.54 um, releases 1.0 to 1.2), whose
+height the specification's limits record and which the 56G grade keeps. Its north edge and its west and east pins then differed from the grade's, and a chip
 floorplan made for one grade would not take the other. The floorplan now fixes the die at 168.75 x 162.54 um
 for both grades and still reports the utilization (52.99%).
 
@@ -38,8 +38,8 @@ buffer at the driver ([runs/18_frozen_die.rst](runs/18_frozen_die.rst)).
 - Run g56-r8 laid out the grade beside it from the same commits. The input trim made 107 cells one flavour
   faster and added 4 slew buffers (0 router violations). The recording sign-off failed only the pending row
   of g56-r7's shift hold miss, which no longer failed (+7.0 ps at FF), so the row was removed, and
-  `signoff run signoff/ripple_lm_56g.toml --release` gave SIGNOFF PASS (30 checks, nothing pending). Release 2.1 is signed off. clk_rx insertion is back at
-  361.1 ps at SS.
+  `signoff run signoff/ripple_lm_56g.toml --release` gave SIGNOFF PASS (30 checks, nothing pending).
+  Release 2.1 is signed off. clk_rx insertion is back at 361.1 ps at SS.
 - The gate-level OCC check failed on route-r17's netlist because Icarus's SDF reader took the escaped '.'
   in a clock tree delay buffer's name as a level of hierarchy (4 SDF errors at each corner). The check's cut
   now gives such cells plain names, and it passes.
