@@ -190,5 +190,6 @@ What was run and what was not
 - The stages ran by their make targets, and sign-off and the own checks by the commands that ``make
   signoff`` runs, several at a time, not as one ``make signoff``.
 - The OCC check's fix was run on route-r17 and g56-r8. It was not run on an earlier netlist.
-- CI passed at 23ae2f9 (22 of 22 steps) in a clone, in 55 min beside both layout chains.
+- CI passed at 23ae2f9 (22 of 22 steps) in a clone, in 55 min beside both layout chains, and at e18bdf9
+  (22 of 22 steps) in 33 min on its own.
 - The grade's PHY window was not trimmed again.

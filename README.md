@@ -48,7 +48,8 @@ buffer at the driver ([runs/18_frozen_die.rst](runs/18_frozen_die.rst)).
   targets, and sign-off and the own checks by the same commands that it runs, several at a time.
 - The figures of both release runs side by side are in
   [runs/18_grade_compare.rst](runs/18_grade_compare.rst), written by `make grade-compare`.
-- CI (`.ci/run`) passed at 23ae2f9, 22 of 22 steps, in 55 min, while both layout chains ran beside it.
+- CI (`.ci/run`) passed at 23ae2f9, 22 of 22 steps, in 55 min while both layout chains ran beside it, and
+  at e18bdf9, 22 of 22 steps, in 33 min on its own.
 
 ## Targets and results
 
@@ -102,8 +103,8 @@ Open:
   picked with both corners loaded, and it does not judge hold at SS. Sign-off passes, but a new choice of
   reference register like release 1.2's 4.9 ps move would fail a side.
 - `make signoff` was not run end to end as one command in this session.
-- CI took 55 min at 23ae2f9, beside both layout chains, against the aim of about 20 minutes; it took 32 min
-  alone at 9298ad8.
+- CI takes 33 min on its own (e18bdf9) against the aim of about 20 minutes, since it places both
+  configurations.
 
 The limits' outline comment gives the bounding box as 168.804 x 162.54 um, one placement site (0.054 um)
 wider than the die that every release has had since RTL freeze. The goal that the limits set, the die area,
