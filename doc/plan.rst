@@ -402,7 +402,9 @@ The synthesis at RECORDS_PER_CYCLE 2 (run synth-r2) has 7,385 um2 of cells, so::
     s = sqrt((7,385 + 4,682) / (0.53 x 20,424)) = 1.055
 
 which gives a die of 168.8 x 162.5 um with the notch from x 109.7, y 97.5, at 52.95% over the core (run
-place-r2). The die is drawn as the L polygon, which OpenROAD accepts. If a later step refuses the polygon, the bounding box takes its
+place-r2). On the site and row grid that die is 168.75 x 162.54 um. It is fixed from RTL freeze on, so the
+floorplan no longer scales it when the netlist changes, and both speed grades share it. The repaired RTL's
+7,389 um2 of cells give 52.99% over the core (route-r17). The die is drawn as the L polygon, which OpenROAD accepts. If a later step refuses the polygon, the bounding box takes its
 place with the notch under placement and routing blockages. The abstract states the L in either case.
 
 Regions
