@@ -274,10 +274,10 @@ field changed, in which case it returns to HUNT without a record. Writing 6 or 7
 although all three act as 31. A write that changes ORDER while the unit hunts restarts the hunt. After a
 write that returns the unit to HUNT or restarts its hunt, it takes no seed in the first 4 clk_rx cycles of the
 new setting, so that a slip request from a compare before the write moves the offset before the first
-attempt. After ENABLE is written from 0 to 1, the first seed is taken in the fourth cycle of the new
-setting, or in the fifth when the same write changes ORDER. For a CHECK write this includes the request of the compare in the write's
-own cycle, which goes to the unit's unchanged source. A LANE_MAP write drops that request, as given under
-Lane processing.
+attempt. For a CHECK write this includes the request of the compare in the write's own cycle, which goes to
+the unit's unchanged source. A LANE_MAP write drops that request, as given under Lane processing. After
+ENABLE is written from 0 to 1, the first seed is taken in the fourth cycle of the new setting, or in the
+fifth when the same write changes ORDER.
 
 Counters
 --------
