@@ -50,8 +50,8 @@ endif
 TOOLS += grade $(GRADE) $(RX_PERIOD_PS) $(PHY_WINDOW_PS) $(CROSSING_BOUND_PS)
 
 # The layout checks of a later stage run on the grade's last database, the
-# input trim's after the PHY window trim.
-CHECK_STAGE     := input_trim
+# PHY window stage's.
+CHECK_STAGE     := phy_window
 INPUT_TRIM_FROM := trim
 
 # The grade's grid stops at the notch strip by itself, so its M9 straps end
@@ -149,4 +149,4 @@ signoff:
 signoff-release: $(NOTCH_DB)
 
 signoff-grade:
-	$(MAKE) --no-print-directory GRADE=56g input-trim grade-design
+	$(MAKE) --no-print-directory GRADE=56g phy-window grade-design

@@ -15,3 +15,20 @@ $(TRIM_DB): $(TRIM_DB).inputs
 	@grep "^PHY window\|^PHY trim: [0-9]" $(@D)/trim.log || true
 endif
 
+
+# PHY WINDOW STAGE
+# The grade's last stage, after the input trim: it shares each PHY capture
+# flop's window between setup and hold, judged as sign-off times it, one
+# corner and mode a session. Sign-off reads its database.
+ifneq ($(GRADE),)
+.PHONY: phy-window
+PHY_WINDOW_DB := $(BUILD)/phy_window/$(DESIGN).odb
+
+phy-window: $(PHY_WINDOW_DB)
+
+$(eval $(call inputs,$(PHY_WINDOW_DB),$(INPUT_TRIM_DB) $(SDC) flow/setup.tcl flow/grade_$(GRADE)/phy_window.tcl flow/grade_$(GRADE)/window_slacks.tcl flow/grade_$(GRADE)/window_judge.sh))
+$(PHY_WINDOW_DB).inputs: $(INPUT_TRIM_DB)
+$(PHY_WINDOW_DB): $(PHY_WINDOW_DB).inputs
+	$(call stage,flow/grade_$(GRADE)/phy_window.tcl,phy_window)
+	@grep "^PHY window" $(@D)/phy_window.log | grep -v "round\|change:" || true
+endif

@@ -64,6 +64,7 @@ step rx_capture tests/unit/run.sh
 step occ_check tests/occ_check/run.sh
 step reset_x tests/reset_x/run.sh
 step shift_proof tests/proofs/shift_d.sh
+step phy_window_cases make phy-window-cases
 step grade_occ_check make 56g-occ-check
 step grade_reset_x make 56g-rtl-reset-x
 step grade_bench_carry make 56g-bench-carry

@@ -76,6 +76,7 @@ step power_sources make check-power-sources
 step views make check-views
 step routed_floorplan make stage-check-floorplan THREADS="$threads"
 step notch_table make stage-notch-table
+step phy_window make check-phy-window
 
 # 56G GRADE
 # The grade's own build, judged by its configuration. The RTL checks run
@@ -99,6 +100,7 @@ step g56_power_sources $grade stage-check-power-sources
 step g56_views $grade stage-check-views
 step g56_pins $grade check-pin-table
 step g56_notch_table $grade stage-notch-table
+step g56_phy_window $grade check-phy-window
 
 echo
 if [ $failed -ne 0 ]; then

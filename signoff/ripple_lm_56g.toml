@@ -3,8 +3,8 @@ design = "build/ripple_lm_56g/design.json"
 
 [files]
 synth = "build/ripple_lm_56g/synth/ripple_lm.v"
-odb = "build/ripple_lm_56g/input_trim/ripple_lm.odb"
-gds = "build/ripple_lm_56g/input_trim/ripple_lm.gds"
+odb = "build/ripple_lm_56g/phy_window/ripple_lm.odb"
+gds = "build/ripple_lm_56g/phy_window/ripple_lm.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
