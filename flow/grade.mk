@@ -43,16 +43,3 @@ check-pin-table:
 
 occ-check:
 	OCC_CHECK_OUT=$(BUILD)/occ_check tests/occ_check/run.sh
-
-# PHY CAPTURE WINDOW AT SIGN-OFF
-# Every PHY capture flop keeps the plan's 5 ps of setup and of hold at SS and
-# FF in func and capture, read from sign-off's own timing tables of the
-# configuration. The bad-input cases run in CI.
-PHY_WINDOW_TIMING ?= build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))/timing
-.PHONY: check-phy-window phy-window-cases
-
-check-phy-window:
-	python3 scripts/check_phy_window.py --timing $(PHY_WINDOW_TIMING) --margin-ps 5
-
-phy-window-cases:
-	tests/cases/phy_window_bad_inputs.sh

@@ -81,3 +81,16 @@ stage-notch-table:
 stage-check-floorplan:
 	$(stage_database)
 	PLACED_DB=$(CHECK_DB) FLOORPLAN_ROUTED=1 $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# PHY CAPTURE WINDOW AT SIGN-OFF
+# Every PHY capture flop keeps the plan's 5 ps of setup and of hold at SS and
+# FF in func and capture, read from sign-off's own timing tables of the
+# configuration. The bad-input cases run in CI.
+PHY_WINDOW_TIMING ?= build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))/timing
+.PHONY: check-phy-window phy-window-cases
+
+check-phy-window:
+	python3 scripts/check_phy_window.py --timing $(PHY_WINDOW_TIMING) --margin-ps 5
+
+phy-window-cases:
+	tests/cases/phy_window_bad_inputs.sh
