@@ -292,27 +292,75 @@ proc trim_rounds {label rounds allow_family} {
           }
         }
       }
+      # Where no one change helps, two on different buffers of the path,
+      # such as a slower cell with a faster flavour before or after it
+      if {![llength $best]} {
+        set best [best_pair $pin $touched $allow_family]
+      }
       if {![llength $best]} {
         puts [format "PHY window %s round %d: no change helps %s (least side %.2f ps)" $label $round $pin \
                 [least_side [dict get $now $pin]]]
         continue
       }
-      lassign $best score buffer name after before
-      set old [[$buffer getMaster] getName]
-      if {![dict exists $::original [$buffer getName]]} {
-        dict set ::original [$buffer getName] $old
+      set after [lindex $best 3]
+      set before [lindex $best 4]
+      foreach {buffer name} [concat [lrange $best 1 2] [lrange $best 5 end]] {
+        set old [[$buffer getMaster] getName]
+        if {![dict exists $::original [$buffer getName]]} {
+          dict set ::original [$buffer getName] $old
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        lappend ::changes "[$buffer getName] $old $name"
+        puts [format "PHY window %s round %d: %s %s to %s for %s, least side of its flops %.2f to %.2f ps" \
+                $label $round [$buffer getName] $old $name $pin $before $after]
+        lappend touched $buffer
+        incr made
       }
-      $buffer swapMaster [[ord::get_db] findMaster $name]
-      lappend ::changes "[$buffer getName] $old $name"
-      puts [format "PHY window %s round %d: %s %s to %s for %s, least side of its flops %.2f to %.2f ps" \
-              $label $round [$buffer getName] $old $name $pin $before $after]
-      lappend touched $buffer
-      incr made
     }
     incr made_total $made
     if {!$made} break
   }
   return $made_total
+}
+
+# {score buffer master after before buffer master} for the best two changes
+# that help the flop, or {}
+proc best_pair {pin touched allow_family} {
+  set buffers [lmap b [path_buffers [dict get $::flops $pin]] { if {$b in $touched} continue; set b }]
+  set sinks {}
+  foreach buffer $buffers {
+    foreach sink [sinks_of $buffer] {
+      if {![dict exists $::flops $sink]} { return {} }
+      if {$sink ni $sinks} { lappend sinks $sink }
+    }
+  }
+  if {[llength $buffers] < 2} { return {} }
+  set before [tcl::mathfunc::min {*}[lmap v [dict values [corrected $sinks]] { least_side $v }]]
+  set best {}
+  foreach first $buffers {
+    set first_master [[$first getMaster] getName]
+    foreach second $buffers {
+      if {$second eq $first} continue
+      set second_master [[$second getMaster] getName]
+      foreach one [candidates $first_master $allow_family] {
+        lassign $one first_name first_change
+        $first swapMaster [[ord::get_db] findMaster $first_name]
+        foreach two [candidates $second_master $allow_family] {
+          lassign $two second_name second_change
+          $second swapMaster [[ord::get_db] findMaster $second_name]
+          set after [tcl::mathfunc::min {*}[lmap v [dict values [corrected $sinks]] { least_side $v }]]
+          $second swapMaster [[ord::get_db] findMaster $second_master]
+          if {$after < $before + 0.05} continue
+          set score [list [expr {min($after, $::aim)}] [expr {-$first_change - $second_change}] $after]
+          if {![llength $best] || [score_above $score [lindex $best 0]]} {
+            set best [list $score $first $first_name $after $before $second $second_name]
+          }
+        }
+        $first swapMaster [[ord::get_db] findMaster $first_master]
+      }
+    }
+  }
+  return $best
 }
 
 # Rounds until the judge agrees; returns the judged table
