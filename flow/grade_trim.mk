@@ -26,7 +26,7 @@ PHY_WINDOW_DB := $(BUILD)/phy_window/$(DESIGN).odb
 
 phy-window: $(PHY_WINDOW_DB)
 
-$(eval $(call inputs,$(PHY_WINDOW_DB),$(INPUT_TRIM_DB) $(SDC) flow/setup.tcl flow/grade_$(GRADE)/phy_window.tcl flow/grade_$(GRADE)/window_slacks.tcl flow/grade_$(GRADE)/window_judge.sh))
+$(eval $(call inputs,$(PHY_WINDOW_DB),$(INPUT_TRIM_DB) $(SDC) flow/setup.tcl flow/grade_$(GRADE)/phy_window.tcl flow/grade_$(GRADE)/window_slacks.tcl flow/grade_$(GRADE)/window_judge.sh flow/grade_$(GRADE)/window_extract.tcl))
 $(PHY_WINDOW_DB).inputs: $(INPUT_TRIM_DB)
 $(PHY_WINDOW_DB): $(PHY_WINDOW_DB).inputs
 	$(call stage,flow/grade_$(GRADE)/phy_window.tcl,phy_window)

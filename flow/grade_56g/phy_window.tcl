@@ -434,10 +434,15 @@ if {[llength $family_changed]} {
     [odb::dbWire_create $net] append [[$start_block findNet [$net getName]] getWire]
   }
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+  # Extracted in a session of its own, which keeps this session's wires as
+  # the router wrote them (window_extract.tcl)
+  set routed_db [file join $stage_dir routed.odb]
+  write_db $routed_db
   set spef [file join $stage_dir routed.spef]
-  write_spef $spef
+  if {[catch {exec env WINDOW_DB=$routed_db WINDOW_SPEF=$spef openroad -no_init -threads $::threads -exit \
+                [file join $::root flow grade_56g window_extract.tcl] > [file join $stage_dir extract.log] 2>@1} message]} {
+    error "PHY window: the extraction failed: $message"
+  }
   foreach corner $timing_corners {
     read_spef -corner $corner $spef
   }
@@ -473,7 +478,8 @@ exec klayout -zz \
 
 # PARASITICS
 # Flavour changes keep every wire, so the extraction stands unless nets were
-# routed again, when it was made above.
+# routed again, when it was made above. The extraction here comes after the
+# database, DEF and stream are written, since it orders the wires again.
 if {[llength $family_changed]} {
   file copy -force $spef [file join $stage_dir $::design.spef]
 } else {
