@@ -148,9 +148,10 @@ show the fix, the row names the make target or sign-off check and what runs g56-
        on lane 0. g56-r6 sign-off (SIGNOFF PASS): +3.5 ps of setup at SS (lane 4) and +6.2 ps of hold at
        FF (lane 0). The hold side keeps 5 ps, the setup side is 1.5 ps short (open, README and
        runs/15_grade_closure.rst). g56-r8 sign-off (release 2.1): +1.0 ps of setup at SS (lane 4), +1.3 ps
-       of hold at SS (lane 6) and +3.2 ps of hold at FF (lane 0). The PHY trim saw +3.29 and +3.59 ps with a
-       reference register picked with both corners loaded, and it does not judge hold at SS. Both sides are
-       short of 5 ps (open, README and runs/18_frozen_die.rst).
+       of hold at SS (lane 6) and +3.2 ps of hold at FF (lane 0). g56-r10 sign-off (release 2.2, PHY window
+       stage): +6.18 ps of setup at SS (lane 4), +6.58 ps of hold at SS and +6.02 ps of hold at FF (lane 0),
+       the same in func and capture, so each side keeps 5 ps (closed; the check ``make check-phy-window``
+       reads sign-off's tables, runs/19_phy_window.rst).
    * - GR-2
      - medium
      - The rx leaves see the fall 19.9 ps after the rise at SS and 6.4 ps at FF (route-r12). The PHY launches
@@ -176,7 +177,9 @@ show the fix, the row names the make target or sign-off check and what runs g56-
      - g56-r2: sign-off read the worst PHY hold 2.4 ps below the flow's own figure, and the window kept
        +0.6 ps of setup and +0.3 ps of hold on lane 0. g56-r6: +3.5 ps of setup and +6.2 ps of hold, so a
        move of 4.9 ps could still fail setup. g56-r8: +1.0 ps of setup and +1.3 ps of hold at SS, so such a
-       move could fail either side. Open (README).
+       move could fail either side. g56-r10: the PHY window stage judges each corner with the register
+       that sign-off picks there, and every side keeps at least +6.02 ps at SS and FF, more than a 4.9 ps
+       move. Closed (README).
    * - GR-4
      - high
      - The plan kept 2 spare relock cycles for register stages on the crossbar and slip wires, but the

@@ -237,7 +237,7 @@ Views
 
 The chip takes the block from the views below. ``make views`` writes them from the notch ECO's database
 and its SPEF into build/ripple_lm/views, each in an OpenROAD session of its own, and ``make check-views``
-checks them against the RTL ports and that database. The 56G grade's views come from its trim stage:
+checks them against the RTL ports and that database. The 56G grade's views come from its PHY window stage:
 ``make 56g-stage-check-views`` writes them into build/ripple_lm_56g/stage_views and checks them the same
 way.
 

@@ -903,7 +903,9 @@ Layout
        (flavour changes, a buffer at the D pin, a bypass of a shared one)
    * - after the final stage
      - nothing
-     - a trim stage changes buffer flavours on the PHY paths, with footprints and wires kept
+     - a trim stage changes buffer flavours on the PHY paths, with footprints and wires kept; after the
+       input trim, the PHY window stage judges each corner as sign-off does and changes flavours or a
+       BUFx2 into an HB2xp67, routing those cells' nets again
 
 Placement of the grade (g56-r2, ideal clocks and placement parasitics) reads -23.31 ps of setup with
 -155.93 ps TNS at SS, where release 1.x's placement, unchanged since route-r10, reads +28.28 ps at 903 ps.
@@ -923,8 +925,10 @@ it, so a move of sign-off's reference register like release 1.2's 4.9 ps could s
 SS and 210 ps at FF, and the different reference registers that sign-off picks at SS and FF. The capture
 flops' own clock, driven from nearer the root, is the next step (runs/15_grade_closure.rst).
 
-Release 2.1 (run g56-r8) reads +1.0 ps of setup at SS (lane 4), +1.3 ps of hold at SS (lane 6) and +3.2 ps
-of hold at FF (lane 0) at sign-off, on half-word A flops. The PHY trim stage judges setup at SS and hold at
-FF against a reference register picked with both corners loaded, and saw +3.29 and +3.59 ps, so neither side
-keeps 5 ps. The trim must also judge hold at SS, with the reference register that sign-off picks at each
-corner.
+A PHY window stage after the input trim shares the window on the database that sign-off reads. It times
+every capture flop as sign-off does, one corner and mode a session, so that the budgets come from the
+register that sign-off picks at each corner, and judges setup and hold at SS and FF in func and capture. It
+changes the flavour of the lane bit's buffers, or a BUFx2 into the HB2xp67 of the same width, whose delay
+grows more at FF than at SS, and routes again the nets of the cells whose pins moved. Release 2.2 (run
+g56-r10) reads +6.18 ps of setup at SS (lane 4), +6.58 ps of hold at SS and +6.02 ps of hold at FF (lane 0)
+at sign-off, so each side keeps the 5 ps that this section asks for.

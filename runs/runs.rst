@@ -396,3 +396,25 @@ views with a 10% derate, so every slack here is an estimate.
      - --record failed only the stale pending row of g56-r7's shift hold; SIGNOFF PASS with --release (30
        checks)
      - :doc:`18_frozen_die`
+   * - g56-r9
+     - d98622a
+     - 56G grade: g56-r8's input trim database with the PHY window stage (55 cell changes, 21 into
+       HB2xp67, 40 nets routed again, 0 router violations)
+     - +6.2 (func and capture, SS, PHY capture flop, sign-off)
+     - 0
+     - +6.0 (func and capture, FF, PHY capture flop, sign-off)
+     - 0
+     - 15,874 (sign-off deck)
+     - SIGNOFF FAIL with --release: routing, DRC and LVS, since the stage's extraction had rewritten every
+       net's wire before the database was written
+     - :doc:`19_phy_window`
+   * - g56-r10
+     - ef09790
+     - 56G grade: the same stage, extracting in a session of its own; the same changes as g56-r9
+     - +6.2 (func and capture, SS, PHY capture flop, sign-off)
+     - 0
+     - +6.0 (func and capture, FF, PHY capture flop, sign-off)
+     - 0
+     - 0 (sign-off deck)
+     - SIGNOFF PASS with --release (30 checks); PHY window +6.18 ps setup at SS, +6.58 ps hold at SS, +6.02 ps hold at FF; release 2.2
+     - :doc:`19_phy_window`

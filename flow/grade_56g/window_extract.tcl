@@ -1,9 +1,9 @@
 # EXTRACTION IN A SESSION OF ITS OWN
 # OpenRCX orders every net's wire again in the session that extracts, which
-# rewrites the routed shapes that the router wrote (g56-r9's first database
-# failed sign-off's routing, DRC and LVS checks after an extraction in the
-# PHY window session). The PHY window stage therefore extracts its routed
-# database here and keeps its own wires as routed.
+# rewrites the shapes that the router wrote, and a database written after it
+# fails sign-off's routing, DRC and LVS checks. The PHY window stage
+# therefore extracts its routed database here and keeps its own wires as
+# routed.
 # Environment: WINDOW_DB, WINDOW_SPEF.
 source [file join [file dirname [info script]] .. setup.tcl]
 set_thread_count $::threads

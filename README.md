@@ -14,60 +14,50 @@ clk_rx at 1.172 GHz (853 ps), laid out in the same outline and pins.
 The picture is the 1.107 GHz block's layout, the signed-off database of run route-r17 (its notch ECO
 stage): the L outline with the PLL's notch and its keep-out (hatched), the twelve RAMs in grey, the cells
 coloured by unit, and the clk_rx, clk_sys and ring/scan clock trees drawn over them. The 56G grade's
-layout of run g56-r8 is runs/g56_r8_layout.png.
+layout of run g56-r10 is runs/g56_r10_layout.png.
 
-## Release 1.4 and release 2.1
+## Release 1.4 and release 2.2
 
-Release 1.4 (1.107 GHz) is release 1.3's RTL and flow on the die of RTL freeze. The floorplan used to scale
-the die to 53% over the L from the synthesized area, so release 1.3's repaired netlist gave a die one row
-lower (168.75 x 162.27 um) than the die of RTL freeze (168.75 x 162.54 um, releases 1.0 to 1.2), whose
-height the specification's limits record and which the 56G grade keeps. Its north edge and its west and east pins then differed from the grade's, and a chip
-floorplan made for one grade would not take the other. The floorplan now fixes the die at 168.75 x 162.54 um
-for both grades and still reports the utilization (52.99%).
+Release 2.2 (the 56G grade) is release 2.1's layout with a PHY window stage after the input trim, which
+brings each side of the PHY capture window back over the plan's 5 ps at SS and FF in func and capture.
+Release 2.1 (g56-r8) kept +1.0 ps of setup and +1.3 ps of hold at SS and +3.2 ps of hold at FF
+([runs/19_phy_window.rst](runs/19_phy_window.rst) gives the cause and the runs).
 
-Release 2.1 (the 56G grade) carries the same four RTL repairs as release 1.3 and is now signed off. Its
-first layout (g56-r7) failed because the input trim stage read a path's pins in the wrong order and made
-the launch clock tree cells of the record merge paths faster. The stage now finds the data cells of a path
-in either pin order, takes every cell of every short path, and repairs slew at SS by flavour and then by a
-buffer at the driver ([runs/18_frozen_die.rst](runs/18_frozen_die.rst)).
-
-- Run route-r17 laid out the 1.107 GHz block from an empty build/ folder (commit 23ae2f9 with the input
-  trim of e0c78d1). The input trim found no short path and no slow net and changed nothing.
-  `signoff run signoff/ripple_lm.toml --record` gave SIGNOFF PASS (30 checks), and `--release` gave SIGNOFF
-  PASS (31 checks, nothing pending). Release 1.4 is signed off.
-- Run g56-r8 laid out the grade beside it from the same commits. The input trim made 107 cells one flavour
-  faster and added 4 slew buffers (0 router violations). The recording sign-off failed only the pending row
-  of g56-r7's shift hold miss, which no longer failed (+7.0 ps at FF), so the row was removed, and
-  `signoff run signoff/ripple_lm_56g.toml --release` gave SIGNOFF PASS (30 checks, nothing pending).
-  Release 2.1 is signed off. clk_rx insertion is back at 361.1 ps at SS.
-- The gate-level OCC check failed on route-r17's netlist because Icarus's SDF reader took the escaped '.'
-  in a clock tree delay buffer's name as a level of hierarchy (4 SDF errors at each corner). The check's cut
-  now gives such cells plain names, and it passes.
-- Every own check of both configurations passed on these databases (the list is in the run record).
-  `make signoff` as one command was not run end to end in this session: the stages ran by their make
-  targets, and sign-off and the own checks by the same commands that it runs, several at a time.
-- The figures of both release runs side by side are in
-  [runs/18_grade_compare.rst](runs/18_grade_compare.rst), written by `make grade-compare`.
-- CI (`.ci/run`) passed at 23ae2f9, 22 of 22 steps, in 55 min while both layout chains ran beside it, and
-  at e18bdf9, 22 of 22 steps, in 33 min on its own.
+- The stage (`make GRADE=56g phy-window`, flow/grade_56g/phy_window.tcl) times every PHY capture flop as
+  sign-off does, one corner and one mode a session, so that the rx_data budgets come from the register
+  that sign-off picks at each corner. On g56-r8 these sessions gave sign-off's slack of all 384 flops to
+  within 0.001 ps. It changes the flavour of the lane bits' buffers, or a BUFx2 into the HB2xp67 of the same
+  width, and routes again the nets of the cells whose pins moved.
+- Run g56-r10 ran it on g56-r8's input trim database: 55 cell changes, 21 of them into HB2xp67,
+  40 nets routed again with 0 router violations. `signoff run signoff/ripple_lm_56g.toml --release` gave
+  SIGNOFF PASS (30 checks, nothing pending). The PHY window keeps +6.18 ps of setup and +6.58 ps of hold at SS and +6.02 ps
+  of hold at FF, the same in func and capture.
+- `make check-phy-window` (scripts/check_phy_window.py) reads sign-off's timing tables of func and capture
+  at SS and FF and fails where a PHY capture flop keeps under 5 ps of setup or hold. It fails on g56-r8's
+  sign-off (60 flop sides under 5 ps) and passes on g56-r10's and on route-r17's. `make signoff` runs it
+  for both configurations, and CI runs its bad-input cases.
+- Release 1.4 (1.107 GHz, route-r17) is unchanged: `signoff run signoff/ripple_lm.toml --release` gave
+  SIGNOFF PASS (31 checks) again at commit dfc5f85.
+- No stage or patch became unneeded: the PHY trim stage before the input trim stays in the grade's chain.
 
 ## Targets and results
 
 Release 1.4's figures are from run route-r17 at commit e0c78d1, from `signoff run signoff/ripple_lm.toml`
-with `--record` and with `--release`, and the own checks on its notch ECO database. Release 2.1's are from
-run g56-r8 at the same commit, from `signoff run signoff/ripple_lm_56g.toml` and the own checks on its input
-trim database. The grade's specification differs in clk_rx (853 ps), the PHY window and the crossings'
+with `--record` and with `--release`, and the own checks on its notch ECO database. Release 2.2's are from
+run g56-r10 (g56-r8's layout with the PHY window stage of commit ef09790), from `signoff run
+signoff/ripple_lm_56g.toml --release` and the own checks on its PHY window database. The grade's specification differs in clk_rx (853 ps), the PHY window and the crossings'
 bound; every other target is the same. Slack rests on typical-only RAM views with a 10% derate and is an
 estimate.
 
-| target | specification | release 1.4 (route-r17) | release 2.1, 56G grade (g56-r8) | state (1.4 / 2.1) |
+| target | specification | release 1.4 (route-r17) | release 2.2, 56G grade (g56-r10) | state (1.4 / 2.2) |
 |---|---|---|---|---|
 | compared bits per clk_rx cycle | 384 | 384 (bench workload) | 384 (bench at 853 ps) | met / met |
 | size | about 50,000 cells | 50,062 logic cells (54,878 with buffers and ties) | the same netlist | met / met |
 | RECORDS_PER_CYCLE | 2 to 4 | built at 2; the bench passes at 3 and 4 (`make bench-records`) | the bench passes at 3 and 4 at 853 ps (`make 56g-bench-records`) | met / met |
 | die area | at most 27,440 um2 (goal) | 27,429 um2 (168.75 x 162.54 um, L-shaped) | 27,429 um2, the same die | met / met |
-| setup, func and capture, SS / TT / FF | slack >= 0 | +19.9 / +88.9 / +121.4 ps in func; capture +16.3 ps at SS (rst_sys_n into a log RAM) | +1.0 / +71.7 / +104.6 ps (PHY capture flops) | met / met, thin |
-| hold, func and capture, SS / TT / FF | slack >= 0 | +11.3 / +7.7 / +4.6 ps | +1.3 / +6.5 / +3.2 ps (PHY capture flops at SS and FF) | met / met, thin |
+| setup, func and capture, SS / TT / FF | slack >= 0 | +19.9 / +88.9 / +121.4 ps in func; capture +16.3 ps at SS (rst_sys_n into a log RAM) | +6.2 / +74.3 / +104.6 ps (PHY capture flops at SS) | met / met |
+| hold, func and capture, SS / TT / FF | slack >= 0 | +11.3 / +7.7 / +4.6 ps | +6.6 / +9.6 / +6.0 ps (PHY capture flops at SS and FF) | met / met |
+| PHY capture window, func and capture, SS and FF | each side at least 5 ps (plan, Speed grade 56G) | least +19.9 ps setup at SS, +11.3 ps hold at SS, +10.2 ps hold at FF (`make check-phy-window`) | +6.18 ps setup at SS, +6.58 ps hold at SS, +6.02 ps hold at FF (`make 56g-check-phy-window`) | met / met |
 | setup and hold, shift | slack >= 0 | setup +16.3 ps, hold +11.8 / +7.7 / +4.6 ps (SS / TT / FF) | setup +110.6 ps, hold +29.3 / +16.9 / +7.0 ps | met / met |
 | setup uncertainty, hold uncertainty | 3% of period, 8 ps | in the SDC of every mode; sdc check passes | 25.6 ps and 8 ps; sdc check passes | met / met |
 | insertion delay clk_rx, clk_sys | 350 ps within 5% | 360.9 and 346.9 ps at SS, extracted (+10.9 and -3.1 ps from 350) (`make signoff` step clocks) | 361.1 and 344.9 ps at SS (+11.1 and -5.1 ps) (`make 56g-stage-check-clocks`) | met / met |
@@ -86,23 +76,26 @@ estimate.
 | clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | passes (15 of 15 items) | met / met |
 | hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | written from the input trim database; views check passes; DEF pins, die and rows equal the 1.107 GHz block's (`make 56g-check-pin-table`) | met / met |
 | metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; `[frozen]` passes against the input trim database | not an ECO: the grid stops at the strip by itself | met / - |
-| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) | SIGNOFF PASS with `--release` (30 checks); the `--record` run failed only the stale pending row | met / met |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) | SIGNOFF PASS with `--release` (30 checks) | met / met |
 
 ## Closed and open
 
-Closed in releases 1.4 and 2.1: the die is the outline of RTL freeze in both grades, and release 2.1 passes
-sign-off. g56-r7's misses are gone on g56-r8: shift hold at FF (+7.0 ps from -1.5 ps), slew (382 ps at a record
-merge pin before, 287.5 ps at the worst pin now, against 320 ps) and clk_rx insertion (361.1 ps from 325.2 ps). The
-four RTL faults of release 1.3 stay closed in both, each with a bench test that fails on the old RTL.
+Closed in releases 1.4 and 2.2: the grade's PHY capture window keeps at least 5 ps on each side at SS and
+FF in func and capture at sign-off (+6.18 ps of setup at SS, +6.58 ps of hold at SS, +6.02 ps of hold at
+FF), more than the 4.9 ps move of release 1.2's reference register (design review GR-1 and GR-3). Release
+2.0 had kept +3.5, +7.9 and +6.2 ps, and release 2.1 +1.0, +1.3 and +3.2 ps. The die is the outline of
+RTL freeze in both grades, and the four RTL faults of release 1.3 stay closed in both, each with a bench
+test that fails on the old RTL.
 
 Open:
 
-- The grade's PHY window keeps +1.0 ps of setup and +1.3 ps of hold at SS and +3.2 ps of hold at FF at
-  sign-off, on different capture flops, where the plan wants about 5 ps on each side (design review GR-1 and
-  GR-3). The PHY trim stage saw +3.29 ps of setup at SS and +3.59 ps of hold at FF with a reference register
-  picked with both corners loaded, and it does not judge hold at SS. Sign-off passes, but a new choice of
-  reference register like release 1.2's 4.9 ps move would fail a side.
-- `make signoff` was not run end to end as one command in this session.
+- `make signoff` was not run end to end as one command in this session. The PHY window stage ran by its
+  make target, sign-off by `signoff run ... --release` for each configuration, and the grade's layout
+  checks by the same commands that `make signoff` runs. The grade's RTL checks (at 853 ps) and the
+  1.107 GHz block's own checks were not run again in this session: their inputs did not change since
+  release 1.4 and 2.1, whose runs passed them.
+- The grade was not signed off with `--record`, so runs/signoff.csv holds g56-r8's figures; the record
+  check of the `--release` run passed against them (every main figure within 2%).
 - CI takes 33 min on its own (e18bdf9) against the aim of about 20 minutes, since it places both
   configurations.
 
@@ -120,8 +113,14 @@ Weaknesses:
   each window between setup and hold.
 - The input trim reports capture hold after its changes but does not undo a change that costs hold. On
   g56-r8 its worst capture hold (+3.62 ps in its own timing) is the PHY window's, which it does not touch.
-- The grade's flow times the PHY budgets with a reference register picked with both corners loaded, and
-  sign-off picks it one corner at a time.
+- The grade's PHY trim stage, before the input trim, still judges with both corners loaded. The PHY window
+  stage after the input trim judges as sign-off does and decides the window that is signed off.
+- The PHY window stage uses HB2xp67 cells, which the flow's synthesis and repair do not use (the platform's
+  *xp* dont-use pattern). The stage corrects its own two-corner timing by each flop's difference to the
+  judge, measured before its changes, which holds only while no clock arrival moves; the judge times the
+  result again, and the stage stops at 6 ps, so the least side keeps about 1 ps over the plan's 5 ps.
+- The PHY window check reads the worst path of each flop from sign-off's tables and knows the capture
+  flops by their names; it fails if the count of flops is not 8 lanes x 24 bits x 2.
 - The flow's own timing drops every register and RAM behind a functional clock gate in shift, because the
   kit's ICG passes no rising edge in OpenSTA with SE held at 1. The grade's shift repair leaves the gates'
   SE free; the 1.107 GHz flow does not, and its sign-off passes those paths as built.
@@ -163,6 +162,43 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 
 Each earlier release rebuilds from its own commit, and the commands and files named below are those of
 that commit. Releases 1.0 to 1.2 and 2.0 were built from the RTL before the four repairs of release 1.3.
+### Release 2.1 (g56-r8) with release 1.4
+
+Release 2.1 is commit 552483f, signed off in run g56-r8; release 1.4 is the same commit.
+
+Release 1.4 (1.107 GHz) is release 1.3's RTL and flow on the die of RTL freeze. The floorplan used to scale
+the die to 53% over the L from the synthesized area, so release 1.3's repaired netlist gave a die one row
+lower (168.75 x 162.27 um) than the die of RTL freeze (168.75 x 162.54 um, releases 1.0 to 1.2), whose
+height the specification's limits record and which the 56G grade keeps. Its north edge and its west and east pins then differed from the grade's, and a chip
+floorplan made for one grade would not take the other. The floorplan now fixes the die at 168.75 x 162.54 um
+for both grades and still reports the utilization (52.99%).
+
+Release 2.1 (the 56G grade) carries the same four RTL repairs as release 1.3 and is now signed off. Its
+first layout (g56-r7) failed because the input trim stage read a path's pins in the wrong order and made
+the launch clock tree cells of the record merge paths faster. The stage now finds the data cells of a path
+in either pin order, takes every cell of every short path, and repairs slew at SS by flavour and then by a
+buffer at the driver ([runs/18_frozen_die.rst](runs/18_frozen_die.rst)).
+
+- Run route-r17 laid out the 1.107 GHz block from an empty build/ folder (commit 23ae2f9 with the input
+  trim of e0c78d1). The input trim found no short path and no slow net and changed nothing.
+  `signoff run signoff/ripple_lm.toml --record` gave SIGNOFF PASS (30 checks), and `--release` gave SIGNOFF
+  PASS (31 checks, nothing pending). Release 1.4 is signed off.
+- Run g56-r8 laid out the grade beside it from the same commits. The input trim made 107 cells one flavour
+  faster and added 4 slew buffers (0 router violations). The recording sign-off failed only the pending row
+  of g56-r7's shift hold miss, which no longer failed (+7.0 ps at FF), so the row was removed, and
+  `signoff run signoff/ripple_lm_56g.toml --release` gave SIGNOFF PASS (30 checks, nothing pending).
+  Release 2.1 is signed off. clk_rx insertion is back at 361.1 ps at SS.
+- The gate-level OCC check failed on route-r17's netlist because Icarus's SDF reader took the escaped '.'
+  in a clock tree delay buffer's name as a level of hierarchy (4 SDF errors at each corner). The check's cut
+  now gives such cells plain names, and it passes.
+- Every own check of both configurations passed on these databases (the list is in the run record).
+  `make signoff` as one command was not run end to end in this session: the stages ran by their make
+  targets, and sign-off and the own checks by the same commands that it runs, several at a time.
+- The figures of both release runs side by side are in
+  [runs/18_grade_compare.rst](runs/18_grade_compare.rst), written by `make grade-compare`.
+- CI (`.ci/run`) passed at 23ae2f9, 22 of 22 steps, in 55 min while both layout chains ran beside it, and
+  at e18bdf9, 22 of 22 steps, in 33 min on its own.
+
 ### Release 1.3 (route-r16) and the first layout of release 2.1 (g56-r7)
 
 Release 1.3 is commit 593ce35, signed off in run route-r16. Its die was 168.75 x 162.27 um, one row lower than the outline of RTL freeze, which release 1.4 restores. Release 2.1's first layout, g56-r7, was not signed off, and g56-r8 replaces it.
@@ -372,7 +408,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make synth` | synthesis to `build/ripple_lm/synth/ripple_lm.v` |
 | `make place` | floorplan, scan swap, power grid and placement, a database per stage |
 | `make final` | clock trees with the test-mode sessions, routing, the ECO stage, fill, extraction and GDS |
-| `make input-trim` | on the final database (the grade's PHY trim database), makes every cell of each path in capture that is short of 10 ps of setup at SS one flavour faster (the paths from the inputs, or every path in the grade), then gives each net over 288 ps of slew at SS a faster driver and, if it is still over, a buffer at the driver, routing only the nets it splits |
+| `make input-trim` | on the final database (the grade's PHY trim database, before its PHY window stage), makes every cell of each path in capture that is short of 10 ps of setup at SS one flavour faster (the paths from the inputs, or every path in the grade), then gives each net over 288 ps of slew at SS a faster driver and, if it is still over, a buffer at the driver, routing only the nets it splits |
 | `make notch-eco` | the metal-only stage that cuts the supply wiring back from the notch and takes out supply vias whose cuts reach past their metal, on the input trim's database; sign-off and the views read it |
 | `make signoff` | rebuilds the 1.107 GHz block and the grade side by side, runs the whole `signoff` run of both configurations (the grade's in the background) and every own check on each database; passes only on SIGNOFF PASS of both (`SIGNOFF_ARGS=--release` passes options to the runs; `--record` needs a run of its own) |
 | `make views` | LEF, DEF, pin table, Liberty per mode and corner, SDC per mode, netlists and SPEF in `build/ripple_lm/views` |
@@ -390,8 +426,9 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog 13 and KLayout, with the AS
 | `make clock-phases RUN=name` | the duty-cycle tables of the integration notes, at SS and FF |
 | `make power-sources` | writes the bump landing points of the notch ECO database to `signoff/power_sources.toml` |
 | `make bench` | `signoff run signoff/ripple_lm.toml --only lock,design,bench` |
-| `make 56g-trim` | the 56G grade from synthesis to its PHY window trim stage, in `build/ripple_lm_56g` (`make GRADE=56g TARGET` runs any target there) |
-| `make 56g-stage-check-views` | the grade's hand-off views and their check, from its trim database (the other `stage-*` checks likewise, and `56g-rtl-unit`, `56g-rtl-reset-x`, `56g-bench-records`, `56g-bench-carry`, `56g-occ-check`, `56g-check-floorplan`) |
+| `make 56g-phy-window` | the 56G grade from synthesis to its last stage, the PHY window stage after the PHY trim and the input trim, in `build/ripple_lm_56g` (`make GRADE=56g TARGET` runs any target there) |
+| `make check-phy-window` | every PHY capture flop's setup and hold at SS and FF in func and capture, from sign-off's timing tables, against 5 ps (`make 56g-check-phy-window` for the grade; `make phy-window-cases` shows it failing on bad tables) |
+| `make 56g-stage-check-views` | the grade's hand-off views and their check, from its PHY window database (the other `stage-*` checks likewise, and `56g-rtl-unit`, `56g-rtl-reset-x`, `56g-bench-records`, `56g-bench-carry`, `56g-occ-check`, `56g-check-floorplan`) |
 | `make 56g-check-pin-table` | the grade's DEF pins, die, rows and pin table against the 1.107 GHz block's |
 | `make grade-compare BEFORE_RUN=a AFTER_RUN=b` | the table of both configurations' figures, from the sign-off reports and the clock and cell checks of a `make signoff` |
 | `make retime RUN=name` | a routed database timed with the grade's constraints in every mode at SS and FF, failing endpoints sorted by path class |
