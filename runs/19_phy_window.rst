@@ -209,10 +209,16 @@ SIGNOFF PASS again (31 checks, 15:08 to 15:29 UTC).
 Own checks on g56-r10
 ---------------------
 
-The grade's layout checks (the same commands as `make signoff` runs) on g56-r10: scan shift on the PHY window netlist, the OCC gate check with SDF, the floorplan check, the routed floorplan check — passed; the rest were running at this commit.
+The grade's layout checks, by the same commands that ``make signoff`` runs, all passed on g56-r10's
+database: scan shift on the PHY window netlist, the OCC gate check with SDF at SS and FF, the floorplan
+check, the routed floorplan check, clocks (clk_rx 361.1 ps and clk_sys 344.9 ps at SS, skew at most 58.8
+ps), cells (SLVT 4.52%, 2,850 cells), power sources, views, the pin comparison with route-r17's DEF and
+views, and the notch table (10 of 10).
 
-Not run in this session: ``make signoff`` as one command, the grade's checks of the RTL at 853 ps and the
-1.107 GHz block's own checks, whose inputs did not change since they passed on release 1.4 and 2.1, and a
-``--record`` run of the grade, so runs/signoff.csv keeps g56-r8's figures (the record check of the
-``--release`` run passed against them).
+``signoff run signoff/ripple_lm_56g.toml --record`` after the release run gave SIGNOFF PASS (29 checks)
+and wrote g56-r10's figures to runs/signoff.csv (setup +6.179 ps, hold +6.022 ps, 133.164 mW).
+
+Not run in this session: ``make signoff`` as one command, and the grade's checks of the RTL at 853 ps and
+the 1.107 GHz block's own checks outside CI, whose inputs did not change since they passed on release 1.4
+and 2.1.
 

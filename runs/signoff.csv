@@ -19,11 +19,11 @@ ripple_lm_56g,core_area_um2,27072
 ripple_lm_56g,die_area_um2,27428.6
 ripple_lm_56g,excepted_endpoints,15806
 ripple_lm_56g,exceptions,20
-ripple_lm_56g,hold_slack_ns,0.001294
+ripple_lm_56g,hold_slack_ns,0.006022
 ripple_lm_56g,max_delays_ns,0.85
 ripple_lm_56g,period_ns,0.853
-ripple_lm_56g,power_mw,133.177
-ripple_lm_56g,setup_slack_ns,0.001003
+ripple_lm_56g,power_mw,133.164
+ripple_lm_56g,setup_slack_ns,0.006179
 ripple_lm_56g,synth_cells,54878
 ripple_lm_56g,timed_endpoints,68305
 ripple_lm_56g,wire_length_um,341157

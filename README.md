@@ -30,12 +30,16 @@ Release 2.1 (g56-r8) kept +1.0 ps of setup and +1.3 ps of hold at SS and +3.2 ps
   width, and routes again the nets of the cells whose pins moved.
 - Run g56-r10 ran it on g56-r8's input trim database: 55 cell changes, 21 of them into HB2xp67,
   40 nets routed again with 0 router violations. `signoff run signoff/ripple_lm_56g.toml --release` gave
-  SIGNOFF PASS (30 checks, nothing pending). The PHY window keeps +6.18 ps of setup and +6.58 ps of hold at SS and +6.02 ps
+  SIGNOFF PASS (30 checks, nothing pending), and `--record` after it SIGNOFF PASS (29 checks), which wrote
+  g56-r10's figures to runs/signoff.csv. The PHY window keeps +6.18 ps of setup and +6.58 ps of hold at SS and +6.02 ps
   of hold at FF, the same in func and capture.
 - `make check-phy-window` (scripts/check_phy_window.py) reads sign-off's timing tables of func and capture
   at SS and FF and fails where a PHY capture flop keeps under 5 ps of setup or hold. It fails on g56-r8's
   sign-off (60 flop sides under 5 ps) and passes on g56-r10's and on route-r17's. `make signoff` runs it
   for both configurations, and CI runs its bad-input cases.
+- Every layout check of the grade passed on g56-r10's database: scan shift, the OCC gate check with SDF,
+  floorplan, routed floorplan, clocks (clk_rx 361.1 ps and clk_sys 344.9 ps at SS, skew at most 58.8 ps),
+  cells (SLVT 4.52%), power sources, views, the pin comparison with route-r17 and the notch table.
 - Release 1.4 (1.107 GHz, route-r17) is unchanged: `signoff run signoff/ripple_lm.toml --release` gave
   SIGNOFF PASS (31 checks) again at commit dfc5f85.
 - No stage or patch became unneeded: the PHY trim stage before the input trim stays in the grade's chain.
@@ -64,19 +68,19 @@ estimate.
 | skew per domain | 80 ps | at most 47.6 ps in every mode and corner, extracted | at most 58.8 ps | met / met |
 | starting utilization over the L | 53% | 52.99% (`make check-floorplan`) | 52.99% (`make 56g-check-floorplan`) | met / met |
 | region density at placement | at most 65% | 60.3% (deskew columns), 58.9% (west strip) | 60.3%, 59.0% | met / met |
-| SLVT share | at most 28% of cells | 3.70% (`make stage-check-cells`) | 4.49% | met / met |
-| notch keep-out | no cells within 4 um, no pins on the notch edges | 0 instances within 4 um; views check passes on the notch ECO database (`make check-views`) | 0 instances within 4 um; views check passes on the input trim database (`make 56g-stage-check-views`) | met / met |
+| SLVT share | at most 28% of cells | 3.70% (`make stage-check-cells`) | 4.52% | met / met |
+| notch keep-out | no cells within 4 um, no pins on the notch edges | 0 instances within 4 um; views check passes on the notch ECO database (`make check-views`) | 0 instances within 4 um; views check passes on the PHY window database (`make 56g-stage-check-views`) | met / met |
 | static IR drop | 3% per rail at SS | 2.18% VSS (13.7 mV), 2.06% VDD | 2.27% VSS (14.3 mV), 2.16% VDD | met / met |
-| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); notch ECO netlist with SDF at SS and FF: passes, 0 SDF errors | RTL at 853 ps passes; input trim netlist with SDF at SS and FF passes | met / met |
+| OCC check | two functional-period pulses per trigger, no short pulse | RTL: passes (696 triggers); notch ECO netlist with SDF at SS and FF: passes, 0 SDF errors | RTL at 853 ps passes; PHY window netlist with SDF at SS and FF passes | met / met |
 | reset four-state check | no unknown control output | passes (`tests/reset_x`) | passes at 853 ps | met / met |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | 99.5% of lines, 99.1% of branches | met / met |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor (timestamp carry into bit 36) is caught only by `make bench-carry` | 29 of 30, 20 of 20 | met / met |
-| scan chains | 16, none crossing a domain | 16; Icarus on the kit's models shifts every chain of the final netlist (`make scan-shift-final`) | 16, every chain shifts on the input trim netlist (`make 56g-stage-scan-shift`) | met / met |
+| scan chains | 16, none crossing a domain | 16; Icarus on the kit's models shifts every chain of the final netlist (`make scan-shift-final`) | 16, every chain shifts on the PHY window netlist (`make 56g-stage-scan-shift`) | met / met |
 | DRC, LVS | clean | 0 DRC violations, LVS passes | 0 DRC violations, LVS passes | met / met |
 | clock-domain crossings | every crossing listed and of its scheme | passes (15 of 15 items) | passes (15 of 15 items) | met / met |
-| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | written from the input trim database; views check passes; DEF pins, die and rows equal the 1.107 GHz block's (`make 56g-check-pin-table`) | met / met |
+| hand-off views | GDS, LEF, DEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin table | written from the notch ECO database; views check passes | written from the PHY window database; views check passes; DEF pins, die and rows equal the 1.107 GHz block's (`make 56g-check-pin-table`) | met / met |
 | metal-only notch ECO | no cell changed, only the supply wiring | cells added, removed, resized, moved 0; `[frozen]` passes against the input trim database | not an ECO: the grid stops at the strip by itself | met / - |
-| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) | SIGNOFF PASS with `--release` (30 checks) | met / met |
+| every mode passes sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (31 checks) and with `--record` (30 checks) | SIGNOFF PASS with `--release` (30 checks) and with `--record` (29 checks) | met / met |
 
 ## Closed and open
 
@@ -90,12 +94,10 @@ test that fails on the old RTL.
 Open:
 
 - `make signoff` was not run end to end as one command in this session. The PHY window stage ran by its
-  make target, sign-off by `signoff run ... --release` for each configuration, and the grade's layout
-  checks by the same commands that `make signoff` runs. The grade's RTL checks (at 853 ps) and the
+  make target, sign-off by `signoff run` for each configuration, and the grade's layout checks by the
+  same commands that `make signoff` runs. The grade's RTL checks (at 853 ps) and the
   1.107 GHz block's own checks were not run again in this session: their inputs did not change since
   release 1.4 and 2.1, whose runs passed them.
-- The grade was not signed off with `--record`, so runs/signoff.csv holds g56-r8's figures; the record
-  check of the `--release` run passed against them (every main figure within 2%).
 - CI takes 33 min on its own (e18bdf9) against the aim of about 20 minutes, since it places both
   configurations.
 
@@ -112,7 +114,7 @@ Weaknesses:
   only what the next flavour gives. It leaves the PHY capture paths alone, because their delay cells share
   each window between setup and hold.
 - The input trim reports capture hold after its changes but does not undo a change that costs hold. On
-  g56-r8 its worst capture hold (+3.62 ps in its own timing) is the PHY window's, which it does not touch.
+  g56-r8 its worst capture hold (+3.62 ps in its own timing) is the PHY window's, which it does not touch; the PHY window stage after it shares that window.
 - The grade's PHY trim stage, before the input trim, still judges with both corners loaded. The PHY window
   stage after the input trim judges as sign-off does and decides the window that is signed off.
 - The PHY window stage uses HB2xp67 cells, which the flow's synthesis and repair do not use (the platform's
