@@ -164,9 +164,10 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 
 Each earlier release rebuilds from its own commit, and the commands and files named below are those of
 that commit. Releases 1.0 to 1.2 and 2.0 were built from the RTL before the four repairs of release 1.3.
-### Release 2.1 (g56-r8) with release 1.4
+### Release 1.4 (route-r17) and release 2.1 (g56-r8)
 
-Release 2.1 is commit 552483f, signed off in run g56-r8; release 1.4 is the same commit.
+Release 2.1 is commit 552483f, signed off in run g56-r8. Release 1.4, run route-r17, was signed off at the
+same commit and is still the 1.107 GHz release; its layout has not changed since.
 
 Release 1.4 (1.107 GHz) is release 1.3's RTL and flow on the die of RTL freeze. The floorplan used to scale
 the die to 53% over the L from the synthesized area, so release 1.3's repaired netlist gave a die one row
