@@ -43,6 +43,8 @@ Release 2.1 (g56-r8) kept +1.0 ps of setup and +1.3 ps of hold at SS and +3.2 ps
 - Release 1.4 (1.107 GHz, route-r17) is unchanged: `signoff run signoff/ripple_lm.toml --release` gave
   SIGNOFF PASS (31 checks) again at commit dfc5f85.
 - No stage or patch became unneeded: the PHY trim stage before the input trim stays in the grade's chain.
+- CI (`.ci/run`) passed at a1945b1, 23 of 23 steps (the PHY window check's bad-input cases among them), in
+  38 min while the grade's recording sign-off and layout checks ran beside it.
 
 ## Targets and results
 
